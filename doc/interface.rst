@@ -265,8 +265,14 @@ Checks are made in this order, and the first that fails gives the status:
 leaves the session as it was. A known opcode with a wrong ``COUNT`` ends the
 session. ``LOCK`` locks whatever its ``COUNT``.
 
+A ``SIGNATURE`` without an accepted key has no session length, so its
+``COUNT`` is not checked, and it gets ``ERR_SEQUENCE``. A second ``LOAD_KEY``
+after an accepted key also gets ``ERR_SEQUENCE``. Either ends the session.
+``LOCK`` always answers ``OK``. The key blob's own n' and R^2 mod N are used
+as sent, because the digest covers them.
+
 ``FAIL_COUNT`` counts ``ERR_KEY``, ``ERR_RANGE`` and ``ERR_SIGNATURE``
-responses and stops at 255.
+responses and stops at 255. ``ERR_LOCKED`` is not counted.
 
 Entropy and nonce
 -----------------
@@ -383,7 +389,7 @@ bytes on consecutive cycles with ``ring_in_valid`` high. A cycle with
      - register value: read data, or the written data
    * - 3
      - 0x00
-     - status: 0x00 done, 0x01 core in reset, 0x02 no such register or read-only
+     - status: 0x00 done, 0x01 core in reset, 0x02 no such register or read-only (a read then returns 0, a write echoes its data)
 
 A node forwards a frame whose byte 0 has bit 7 set unchanged. It forwards a
 frame with a hop count above zero with the hop count decremented by one. A
@@ -430,7 +436,7 @@ Registers are 8 bits wide and reset with the core.
      - ``STATUS``
      - R
      - 0x00
-     - bit 0 any enable granted, bit 1 session open, bit 2 key accepted,
+     - bit 0 any bit of the 64-bit grant set, bit 1 session open, bit 2 key accepted,
        bit 3 verification running, bit 4 Hash_DRBG instantiated, bit 5 ``fuse_valid``
    * - 0x03
      - ``MOD_LEN``
