@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan in :doc:`specification` was reviewed before any design work by
+working concrete cases through it and recomputing its budgets. Findings R1
+to R9 came from that review and P1 to P6 from a second reading of the plan
+against :doc:`interface`. Each fix is already part of the specification. No
+covering run has been recorded yet, so the last column names the planned
+test or run, and its result will be kept in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 34 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - With the elements skewed by one cycle, the carry out of element 3 for a
+       word arrives three cycles after element 0 needs it. A row advances one
+       digit a cycle and a 3,072-bit multiply takes about 36,900 cycles
+       against 9,700.
+     - No skew. Each element forms x_k = t + a b + q n one stage early, the
+       four sums are compressed into one value of about 82 bits, and the loop
+       adds the 18-bit carry with carry select over the upper bits. The
+       accumulator slices sit together at the band centre.
+     - Bench run ``workload`` (``FIGURE mul3072_cycles`` within the scaled
+       limit, bit-exact). Placed timing of the carry loop at the slow corner
+       in ``runs/``.
+   * - R2
+     - serious
+     - The macro stack left a band of 389 x 784 um (305,000 um^2) for 255,000
+       to 294,000 um^2 of array cells, over 84% before registers and buses.
+     - Full-width band between ``u_mem_t0`` and ``u_mem_t1``, 30 um wrapper
+       channels and strips, west and east logic at the band ends. As a fallback,
+       ``u_mem_s`` and ``u_mem_r2`` are turned into the corners.
+     - Band density and global-route overflow of the first placed run, with
+       the layout picture, in ``runs/``. The floorplan check in CI.
+   * - R3
+     - serious
+     - A tester shifts in a grant state and lowers ``test_mode``, or shifts
+       with ``scan_en`` high and ``test_mode`` low. The enables rise with no
+       signature.
+     - Reset synchronizers held asserted in test mode, flop resets follow
+       the pins, a falling ``test_mode`` releases a full reset, ``scan_en``
+       used only under ``test_mode``, enables forced low.
+     - Bench run ``testmode``. The scan shift simulation that shifts in a
+       grant state.
+   * - R4
+     - serious
+     - Ring node and APB filter behind root gates with registered enables. A
+       ring byte that finds the gate closed is lost, and the first APB
+       access after sleep takes 4 added cycles.
+     - Input stages ungated or on leaf gates enabled in the same cycle, which
+       wake their unit.
+     - Bench runs ``idle`` and ``apb`` (first frame and first access after
+       idle).
+   * - R5
+     - serious
+     - A toggle handshake spans two independent resets. A core reset alone
+       loses or replays an access, and a ring reset alone invents one.
+     - Four-phase handshake idle at zero, handshake flops reset by either
+       domain's synchronized reset, "core in reset" answer, minimum reset
+       length of 3 ring cycles.
+     - Bench run ``resets`` (two seeds).
+   * - R6
+     - minor
+     - A ring lock that passes the handshake and the register write takes 4
+       or 5 core cycles.
+     - Lock time counted in the clock of its path. The ring lock has a
+       synchronizer of its own and clears the permission registers directly
+       within 3 ring cycles.
+     - Bench run ``locks``.
+   * - R7
+     - minor
+     - Multiply 1 wrote S R only into ``u_mem_s``, but multiply 2 squares
+       ``u_mem_x``.
+     - The final pass of multiply 1 writes both memories.
+     - Bench run ``sessions`` (1,024 to 3,008 bits) and run ``workload``
+       (3,072 bits) against the model. The array's unit bench.
+   * - R8
+     - minor
+     - The unit table left out about 1,200 tie cells and undercounted the
+       hash unit, so the total is nearer 32,000 than 29,000.
+     - Hash unit budgeted at 8,000 cells and wrappers at 1,800. The compared
+       count is ``logic_cells``, and the first synthesis sets ``ELEMENTS`` to 3
+       or 4, whichever is nearer 29,000.
+     - Cell count of the first synthesis by unit and per element in
+       ``runs/``.
+   * - R9
+     - minor
+     - A core sized at 1.5:1 and inset by 20 um gives a die of 1.48:1.
+     - Die at 1.5:1, core is the die less 20 um on each side.
+     - The floorplan check (aspect ratio and utilization).
+   * - P1
+     - serious
+     - ``MOD_LEN`` changed over the ring after the key check makes the array
+       use a truncated modulus, which an attacker can factor.
+     - ``MOD_LEN`` is copied into the session at ``LOAD_KEY`` and only that
+       copy is used.
+     - Bench run ``errors`` (``MOD_LEN`` changed after ``LOAD_KEY``).
+   * - P2
+     - serious
+     - In test mode the target APB outputs stay live, so scan can drive
+       accesses into locked domains.
+     - ``tapb_psel`` and ``tapb_penable`` forced low in test mode and until the
+       functional reset after it has ended.
+     - Bench runs ``testmode`` and ``apb``. The scan shift simulation.
+   * - P3
+     - serious
+     - Leaving test mode can pulse the enables high with scanned-in values,
+       because the output mask opens before the permission flops clear.
+     - The mask also uses the core reset synchronizer's output taken ahead of
+       the test reset multiplexer.
+     - The mask in the RTL, the scan shift simulation on the netlist, bench
+       run ``testmode``.
+   * - P4
+     - serious
+     - A ring reset during a register write can store a corrupted value in the
+       core, because the payload flops are reset while they capture.
+     - Crossing payload flops have no reset. The other domain's reset is
+       applied synchronously to the handshake flops and held until request
+       and acknowledge are low.
+     - Bench run ``resets`` (reset in every cycle of a crossing). The
+       crossing's unit bench.
+   * - P5
+     - minor
+     - The outcome of a lock during a forwarded APB access was undefined.
+     - A started target transfer is held until ``tapb_pready`` and the
+       debugger gets ``PSLVERR`` and zero data. An approved access that has
+       not started is cancelled.
+     - Bench run ``apb``.
+   * - P6
+     - serious
+     - With the filter's second stage on the root gate, the first APB access
+       after idle takes 4 added cycles.
+     - The second stage and the filter control sit on leaf gates enabled by
+       the captured select.
+     - Bench runs ``apb`` and ``idle`` (latency from idle).
