@@ -6,7 +6,11 @@
     "rtl/dau_sram.sv",
     "rtl/dau_clkrst.sv",
     "rtl/dau_mailbox.sv",
+    "rtl/dau_sha256.sv",
+    "rtl/dau_hash_msg.sv",
     "rtl/dau_hash.sv",
+    "rtl/dau_mont_pe.sv",
+    "rtl/dau_mont_acc.sv",
     "rtl/dau_mont.sv",
     "rtl/dau_seq.sv",
     "rtl/dau_domain.sv",
@@ -17,16 +21,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.3, "target_ns": 7.3},
-    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.3,
+      "target_ns": 7.3
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dau_tb",
-    "files": ["tb/dau_tb.sv"],
+    "files": [
+      "tb/dau_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -44,9 +70,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/dau_model.py",
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dau_func.sdc"]},
-  "goal": {"figure": "mul3072_cycles_times_elements", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dau_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "mul3072_cycles_times_elements",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,105 @@
+# Functional mode
+
+source /opt/signoff/sdc.tcl
+
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
+proc dau_inputs {pattern} {
+    get_ports -filter "direction == input" $pattern
+}
+
+proc dau_outputs {pattern} {
+    get_ports -filter "direction == output" $pattern
+}
+
+# Clocks
+create_clock -name core_clk -period 7.30 [get_ports core_clk]
+create_clock -name ring_clk -period 20.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Hold the block in functional mode
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is timed in its own mode, where scan_en is 1
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_load 0.050 [dau_outputs tapb_*]
+set_load 0.050 [dau_outputs dom_*]
+
+# Process variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# core_clk interfaces
+set core_outside [at_mean_arrival core_clk]
+
+set_input_delay {*}$core_outside -max 3.3 [dau_inputs mbox_*]
+set_input_delay {*}$core_outside -min 0.0 [dau_inputs mbox_*]
+set_output_delay {*}$core_outside -max 3.3 [dau_outputs mbox_*]
+set_output_delay {*}$core_outside -min 0.0 [dau_outputs mbox_*]
+
+set_input_delay {*}$core_outside -max 3.7 [dau_inputs dapb_*]
+set_input_delay {*}$core_outside -min 0.0 [dau_inputs dapb_*]
+set_output_delay {*}$core_outside -max 3.7 [dau_outputs dapb_*]
+set_output_delay {*}$core_outside -min 0.0 [dau_outputs dapb_*]
+
+set_input_delay {*}$core_outside -max 4.0 [dau_inputs tapb_*]
+set_input_delay {*}$core_outside -min 0.0 [dau_inputs tapb_*]
+set_output_delay {*}$core_outside -max 4.0 [dau_outputs tapb_*]
+set_output_delay {*}$core_outside -min 0.0 [dau_outputs tapb_*]
+set_output_delay {*}$core_outside -max 4.0 [dau_outputs dom_*]
+set_output_delay {*}$core_outside -min 0.0 [dau_outputs dom_*]
+
+set_input_delay {*}$core_outside -max 2.6 [dau_inputs trng_*]
+set_input_delay {*}$core_outside -min 0.0 [dau_inputs trng_*]
+set_output_delay {*}$core_outside -max 2.6 [dau_outputs trng_*]
+set_output_delay {*}$core_outside -min 0.0 [dau_outputs trng_*]
+set_input_delay {*}$core_outside -max 2.6 [dau_inputs fuse_*]
+set_input_delay {*}$core_outside -min 0.0 [dau_inputs fuse_*]
+
+set core_control [get_ports {core_rst_n test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_outside -max 3.65 $core_control
+set_input_delay {*}$core_outside -min 0.0 $core_control
+set_output_delay {*}$core_outside -max 3.65 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+
+# ring_clk interfaces
+set ring_outside [at_mean_arrival ring_clk]
+
+set_input_delay {*}$ring_outside -max 8.0 [dau_inputs ring_in_*]
+set_input_delay {*}$ring_outside -min 0.0 [dau_inputs ring_in_*]
+set_output_delay {*}$ring_outside -max 8.0 [dau_outputs ring_out_*]
+set_output_delay {*}$ring_outside -min 0.0 [dau_outputs ring_out_*]
+
+set ring_control [get_ports {ring_rst_n scan_in[8]}]
+set_input_delay {*}$ring_outside -max 10.0 $ring_control
+set_input_delay {*}$ring_outside -min 0.0 $ring_control
+set_output_delay {*}$ring_outside -max 10.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[8]}]
+
+# Crossing between ring_clk and core_clk
+# The ring node and the register file exchange a four-phase request and acknowledge
+# through dau_sync, with the data held stable while the request is up, and the lock
+# request and the cross-domain reset copies pass through their own dau_sync. Bound
+# every ring-to-core path to one core_clk period so that the data settles before the
+# synchronized request can sample it.
+set_max_delay -ignore_clock_latency 7.30 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Hold is meaningless between asynchronous clocks, only the bound above applies.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Bound every core-to-ring path (acknowledge, read data, reset copy) to one ring_clk period,
+# for the same reason in the other direction.
+set_max_delay -ignore_clock_latency 20.0 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Hold is meaningless between asynchronous clocks, only the bound above applies.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

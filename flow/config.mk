@@ -1,0 +1,76 @@
+# Vicunex-DAU flow settings
+
+export DAU_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export DAU_FLOW := $(DAU_ROOT)/flow
+
+# Design
+export DESIGN_NAME = dau_top
+export DESIGN_NICKNAME = dau
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES = $(foreach file,$(DAU_RTL),$(abspath $(DAU_ROOT)/$(file)))
+export SDC_FILE = $(DAU_ROOT)/constraints/dau_func.sdc
+export DAU_SDC = $(SDC_FILE)
+export NUM_CORES = 4
+
+# SRAM views
+# Liberty from run-time copies that the Makefile makes
+SRAM = RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(WORK_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SRAM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(WORK_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(SRAM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(WORK_HOME)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+-include $(WORK_HOME)/outline.mk
+export MAKE_TRACKS = $(DAU_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(DAU_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(DAU_FLOW)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(DAU_FLOW)/floorplan.tcl
+export PDN_TCL = $(DAU_FLOW)/pdn.tcl
+export DAU_MACRO_HALO = 2.0
+export DAU_STRIP = 30.0
+export DAU_CHANNEL = 30.0
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(DAU_FLOW)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(DAU_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(DAU_FLOW)/supply_connect.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.03
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DAU_FLOW)/post_cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,165 @@
+# Scan chains by location
+
+source $::env(DAU_FLOW)/scan_common.tcl
+
+set block [ord::get_db_block]
+
+# Sort scan flops by clock
+set domains [dict create]
+set chains_of [dict create core_clk {} ring_clk {}]
+foreach inst [$block getInsts] {
+    if {![dau_is_flop $inst]} {
+        continue
+    }
+    set clock [dau_clock_domain $inst]
+    dict set domains [$inst getName] $clock
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    if {![dict exists $chains_of $clock]} {
+        error "scan: [$inst getName] is clocked from '$clock', not from core_clk or ring_clk"
+    }
+    dict lappend chains_of $clock $inst
+}
+
+# Order flops in a snake of 20 um rows, from the south edge up
+proc snake {insts} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set band [expr {$y / 20000}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+
+# Split the core flops into eight slices by x
+set core [dict get $chains_of core_clk]
+set by_x {}
+foreach inst $core {
+    lappend by_x [list [lindex [$inst getLocation] 0] $inst]
+}
+set by_x [lsort -integer -index 0 $by_x]
+set chains {}
+set count [llength $by_x]
+for {set k 0} {$k < 8} {incr k} {
+    set first [expr {$k * $count / 8}]
+    set last [expr {($k + 1) * $count / 8 - 1}]
+    set slice {}
+    foreach item [lrange $by_x $first $last] {
+        lappend slice [lindex $item 1]
+    }
+    lappend chains [snake $slice]
+}
+lappend chains [snake [dict get $chains_of ring_clk]]
+
+proc output_net {inst} {
+    set block [ord::get_db_block]
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        $q connect $net
+    }
+    return $net
+}
+
+proc add_buffer {name location from to} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    [$inst findITerm A] connect $from
+    [$inst findITerm X] connect $to
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Remove the tie, and the buffer after it, that held scan_out low
+proc remove_constant {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_tie} $master]} {
+        odb::dbInst_destroy $inst
+        return
+    }
+    if {![regexp {^sg13g2_buf_} $master]} {
+        error "scan: scan_out is driven by [$inst getName] ($master), not by a constant"
+    }
+    set net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$net eq "NULL"} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return
+        }
+    }
+    foreach driver [dau_drivers $net] {
+        remove_constant [$driver getInst]
+    }
+    odb::dbNet_destroy $net
+}
+
+for {set k 0} {$k < 9} {incr k} {
+    set chain [lindex $chains $k]
+    if {![llength $chain]} {
+        error "scan: chain $k is empty"
+    }
+
+    # Move a flop that captures from the other clock off the end of the chain
+    set end [expr {[llength $chain] - 1}]
+    while {$end >= 0 && [dau_is_first_stage [lindex $chain $end] $domains]} {
+        incr end -1
+    }
+    if {$end < 0} {
+        error "scan: chain $k holds only synchronizer first stages"
+    }
+    if {$end != [llength $chain] - 1} {
+        set last [lindex $chain $end]
+        set chain [concat [lreplace $chain $end $end] [list $last]]
+        puts "scan: chain $k ends on [$last getName] instead of a synchronizer first stage"
+    }
+
+    # Buffer scan_in into the first flop
+    set port [$block findBTerm "scan_in\[$k\]"]
+    set head [lindex $chain 0]
+    set net [odb::dbNet_create $block "scan_chain_${k}_in"]
+    add_buffer "scan_in_buffer_$k" [$head getLocation] [$port getNet] $net
+    [$head findITerm SCD] connect $net
+
+    # Link each flop's output to the next one's scan input
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+        set previous [lindex $chain [expr {$i - 1}]]
+        [[lindex $chain $i] findITerm SCD] connect [output_net $previous]
+    }
+
+    # Replace the tie on scan_out with a buffer from the last flop
+    set port [$block findBTerm "scan_out\[$k\]"]
+    set old [$port getNet]
+    set loads 0
+    foreach iterm [$old getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads} {
+        set old [odb::dbNet_create $block "scan_chain_${k}_out"]
+        $port connect $old
+    } else {
+        foreach driver [dau_drivers $old] {
+            remove_constant [$driver getInst]
+        }
+    }
+    set tail [lindex $chain end]
+    add_buffer "scan_out_buffer_$k" [$tail getLocation] [output_net $tail] $old
+
+    set clock [dict get $domains [$head getName]]
+    puts [format "scan: chain %d on %s, %d flops, from %s to %s" \
+        $k $clock [llength $chain] [$head getName] [$tail getName]]
+}
+
+global_connect

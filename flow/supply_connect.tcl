@@ -1,0 +1,3 @@
+# Supply connections for cells added by repair
+
+global_connect

@@ -1,0 +1,37 @@
+include = "signoff/dau.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+flow = "build/flow/results/ihp-sg13g2/dau/base"
+power_run = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
+
+[files]
+synth = "$flow/1_2_yosys.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dau_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dau_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, and the RTL drives scan_out low until the flow stitches the chains"
+
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+mode = "func"
