@@ -35,3 +35,7 @@ workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
 mode = "func"
+
+[[timing.macro_pin]]
+name = ["u_mem_*/u_macro/A_DOUT*"]
+reason = "The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the picofarad, a value written in farads; the SDC holds these pins to 0.064 pF, the end of the pin's own load tables"
