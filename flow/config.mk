@@ -8,9 +8,9 @@ export DESIGN_NAME = dau_top
 export DESIGN_NICKNAME = dau
 export PLATFORM = ihp-sg13g2
 export VERILOG_FILES = $(foreach file,$(DAU_RTL),$(abspath $(DAU_ROOT)/$(file)))
-export SDC_FILE = $(DAU_ROOT)/constraints/dau_func.sdc
+export SDC_FILE = $(DAU_ROOT)/constraints/dau_flow.sdc
 export DAU_SDC = $(SDC_FILE)
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # SRAM views
 # Liberty from run-time copies that the Makefile makes
@@ -32,7 +32,11 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export ABC_AREA = 1
+# The area script maps the array's wide adders as ripple chains, 4.6 ns
+# short on the carry loop; the speed script meets it with fewer cells.
+export ABC_AREA = 0
+# The flow SDC has no -period of its own for the platform to read
+export ABC_CLOCK_PERIOD_IN_PS = 7300
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan
@@ -66,11 +70,21 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DAU_FLOW)/post_cts.tcl
+export DAU_REPAIR_ITERATIONS = 2000
 
 # Routing
+# Signals route on Metal2 to Metal5, and Metal1 serves pin access and the cell rails
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Timing is repaired after the tree and again on the routed design, where extraction
+# reads better than the global-route estimate.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(DAU_FLOW)/grt_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Plain fill only, because the kit's decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(DAU_FLOW)/fill.tcl
 
 # Finishing
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

@@ -107,6 +107,7 @@ module dau_seq (
   localparam logic [3:0] STATE_COMPARE   = 4'd7;
   localparam logic [3:0] STATE_VERDICT   = 4'd8;
   localparam logic [3:0] STATE_RESPOND   = 4'd9;
+  localparam logic [3:0] STATE_KEY_DECIDE = 4'd10;
 
   logic [3:0]  state;
   logic [1:0]  action;
@@ -124,6 +125,7 @@ module dau_seq (
   logic        hash_request;
   logic        hash_pending;
   logic        hash_idle;
+  logic [7:0]  digest_word_differs;
   logic        op_request;
   logic        op_state;
   logic [4:0]  multiply_index;
@@ -283,6 +285,15 @@ module dau_seq (
     end
   end
 
+  // Compare the key digest with the fuses a word at a time
+  // The fuse inputs arrive late in the cycle, so the 256-bit compare is
+  // registered by 32-bit word and the verdict waits one cycle for it.
+  always_ff @(posedge seq_clk) begin
+    for (int word = 0; word < 8; word++) begin
+      digest_word_differs[word] <= hash_digest[32*word +: 32] != fuse_key_digest[32*word +: 32];
+    end
+  end
+
   // Run the session
   always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -431,19 +442,23 @@ module dau_seq (
 
         STATE_KEY_CHECK: begin
           if (hash_idle) begin
-            state <= STATE_RESPOND;
-            if (locked | lock_event) begin
-              status_code <= STATUS_LOCKED;
-            end else if (length_bad | ~length_ok) begin
-              status_code  <= STATUS_LENGTH;
-              session_open <= 1'b0;
-            end else if (~fuse_valid | (hash_digest != fuse_key_digest)) begin
-              status_code  <= STATUS_KEY;
-              session_open <= 1'b0;
-            end else begin
-              status_code  <= STATUS_OK;
-              key_accepted <= 1'b1;
-            end
+            state <= STATE_KEY_DECIDE;
+          end
+        end
+
+        STATE_KEY_DECIDE: begin
+          state <= STATE_RESPOND;
+          if (locked | lock_event) begin
+            status_code <= STATUS_LOCKED;
+          end else if (length_bad | ~length_ok) begin
+            status_code  <= STATUS_LENGTH;
+            session_open <= 1'b0;
+          end else if (~fuse_valid | (|digest_word_differs)) begin
+            status_code  <= STATUS_KEY;
+            session_open <= 1'b0;
+          end else begin
+            status_code  <= STATUS_OK;
+            key_accepted <= 1'b1;
           end
         end
 

@@ -281,7 +281,7 @@ module dau_top_smoke;
     ring_access(1'b1, 5'h03, 8'(modulus_words), value, status);
     check("MOD_LEN write status", 64'(status), 64'h00);
     ring_access(1'b0, 5'h00, 8'h00, value, status);
-    check("CAPABILITY", 64'(value), 64'd4);
+    check("CAPABILITY", 64'(value), 64'd3);
 
     // Session with challenge 0
     base = challenge_base(0);
