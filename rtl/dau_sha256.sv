@@ -108,7 +108,6 @@ module dau_sha256 (
   logic [6:0]  produced;
   logic [5:0]  round;
   logic        word_full;
-  logic        sum_full;
   logic        first_sum;
   logic        lagging;
   logic        last_block;
@@ -136,21 +135,26 @@ module dau_sha256 (
     return ((x & y) | (x & z) | (y & z)) << 1;
   endfunction
 
-  // Word producer and round consumer
+  // Word producer and round consumer. The round and operand selects are
+  // registered from the next state, so the round adders start from flops
+  // and not from a decode of the state.
   logic take_message;
   logic take_schedule;
   logic produce;
   logic consume;
   logic advance;
+  logic loading;
+  logic finishing;
   logic shift_in;
+  logic d_select;
+  logic b_select;
+  logic c_select;
 
   assign msg_ready = (state == ROUND) && (produced[6:4] == 3'd0);
   assign take_message = msg_ready && msg_valid;
   assign take_schedule = (state == ROUND) && (produced[6:4] != 3'd0) && !produced[6];
   assign produce = take_message || take_schedule;
-  assign consume = (state == ROUND) && sum_full;
-  assign advance = (consume && lagging) || (state == DRAIN);
-  assign shift_in = (state == LOAD) || (state == FINISH);
+  assign shift_in = loading || finishing;
 
   // Message schedule, one-hot position of the slot written next
   logic [15:0] position;
@@ -238,8 +242,7 @@ module dau_sha256 (
 
   // Add d, h, K and W one cycle ahead, taking the values that d and h will
   // hold when the round runs. The same adder forms the feed-forward sum of
-  // h and the chaining word while finishing.
-  logic        finishing;
+  // h and the chaining word while finishing, when no d select is set.
   logic [31:0] next_h;
   logic [31:0] next_d;
   logic [31:0] add_word;
@@ -248,14 +251,13 @@ module dau_sha256 (
   logic [31:0] sum_base_carry;
   logic [31:0] sum;
 
-  assign finishing = (state == FINISH);
   assign next_h = consume ? g : h;
-  assign next_d = first_sum ? d : (advance ? b : c);
+  assign next_d = ({32{d_select}} & d) | ({32{b_select}} & b) | ({32{c_select}} & c);
   assign add_word = finishing ? chain[7] : word_q;
   assign add_constant = finishing ? 32'd0 : constant_q;
   assign sum_base = csa_sum(next_h, add_constant, add_word);
   assign sum_base_carry = csa_carry(next_h, add_constant, add_word);
-  assign sum = csa_sum(sum_base, sum_base_carry, finishing ? 32'd0 : next_d) + csa_carry(sum_base, sum_base_carry, finishing ? 32'd0 : next_d);
+  assign sum = csa_sum(sum_base, sum_base_carry, next_d) + csa_carry(sum_base, sum_base_carry, next_d);
 
   logic sum_clk;
 
@@ -296,9 +298,11 @@ module dau_sha256 (
   assign a_round = csa_sum(a_sum0, a_carry0, big_sigma0) + csa_carry(a_sum0, a_carry0, big_sigma0);
 
   // Chain input: initial value while loading, feed-forward sum while finishing
+  logic [31:0] initial_word;
   logic [31:0] chain_word;
 
-  assign chain_word = (state == LOAD) ? INITIAL_HASH[255 - 32 * step -: 32] : sum;
+  assign initial_word = INITIAL_HASH[255 - 32 * step -: 32];
+  assign chain_word = loading ? initial_word : sum;
 
   // Working variables, e half and a half
   logic e_half_clk;
@@ -352,7 +356,102 @@ module dau_sha256 (
   assign digest_word = chain[7];
   assign digest = {chain[0], chain[1], chain[2], chain[3], chain[4], chain[5], chain[6], chain[7]};
 
-  // Control
+  // Control, next state
+  state_t      state_next;
+  logic [2:0]  step_next;
+  logic [6:0]  produced_next;
+  logic [5:0]  round_next;
+  logic        first_sum_next;
+  logic        lagging_next;
+  logic        last_block_next;
+  logic [15:0] position_next;
+  logic        done_next;
+
+  always_comb begin
+    state_next = state;
+    step_next = step;
+    produced_next = produced;
+    round_next = round;
+    first_sum_next = first_sum && !word_full;
+    lagging_next = lagging;
+    last_block_next = last_block;
+    position_next = position;
+    done_next = 1'b0;
+
+    case (state)
+      IDLE: begin
+        if (start) begin
+          state_next = LOAD;
+          step_next = 3'd0;
+          last_block_next = 1'b0;
+        end
+      end
+
+      LOAD: begin
+        step_next = step + 3'd1;
+        if (step == 3'd7) begin
+          state_next = ROUND;
+          produced_next = 7'd0;
+          round_next = 6'd0;
+          first_sum_next = 1'b1;
+        end
+      end
+
+      ROUND: begin
+        if (produce) begin
+          produced_next = produced + 7'd1;
+          position_next = {position[14:0], position[15]};
+        end
+        if (take_message && msg_last) begin
+          last_block_next = 1'b1;
+        end
+        if (consume) begin
+          round_next = round + 6'd1;
+          lagging_next = 1'b1;
+          if (round == 6'd63) begin
+            state_next = DRAIN;
+          end
+        end
+      end
+
+      // Let the a half catch up with round 63
+      DRAIN: begin
+        state_next = FINISH;
+        lagging_next = 1'b0;
+        step_next = 3'd0;
+      end
+
+      // FINISH, and the unused codes
+      default: begin
+        step_next = step + 3'd1;
+        if (step == 3'd7) begin
+          produced_next = 7'd0;
+          round_next = 6'd0;
+          if (last_block) begin
+            state_next = IDLE;
+            done_next = 1'b1;
+          end else begin
+            state_next = ROUND;
+            first_sum_next = 1'b1;
+          end
+        end
+      end
+    endcase
+  end
+
+  // Decode the selects of the next cycle. A round is consumed one cycle
+  // after its sum is formed.
+  logic consume_next;
+  logic advance_next;
+  logic loading_next;
+  logic finishing_next;
+
+  assign consume_next = (state_next == ROUND) && word_full;
+  assign advance_next = (consume_next && lagging_next) || (state_next == DRAIN);
+  assign loading_next = (state_next == LOAD);
+  assign finishing_next = (state_next == FINISH);
+
+  // Register the state and the selects
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -360,79 +459,36 @@ module dau_sha256 (
       produced <= 7'd0;
       round <= 6'd0;
       word_full <= 1'b0;
-      sum_full <= 1'b0;
       first_sum <= 1'b0;
       lagging <= 1'b0;
       last_block <= 1'b0;
       position <= 16'd1;
       done <= 1'b0;
+      consume <= 1'b0;
+      advance <= 1'b0;
+      loading <= 1'b0;
+      finishing <= 1'b0;
+      d_select <= 1'b0;
+      b_select <= 1'b0;
+      c_select <= 1'b1;
     end else begin
-      done <= 1'b0;
+      state <= state_next;
+      step <= step_next;
+      produced <= produced_next;
+      round <= round_next;
       word_full <= produce;
-      sum_full <= word_full;
-      if (word_full) begin
-        first_sum <= 1'b0;
-      end
-
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= LOAD;
-            step <= 3'd0;
-            last_block <= 1'b0;
-          end
-        end
-
-        LOAD: begin
-          step <= step + 3'd1;
-          if (step == 3'd7) begin
-            state <= ROUND;
-            produced <= 7'd0;
-            round <= 6'd0;
-            first_sum <= 1'b1;
-          end
-        end
-
-        ROUND: begin
-          if (produce) begin
-            produced <= produced + 7'd1;
-            position <= {position[14:0], position[15]};
-          end
-          if (take_message && msg_last) begin
-            last_block <= 1'b1;
-          end
-          if (consume) begin
-            round <= round + 6'd1;
-            lagging <= 1'b1;
-            if (round == 6'd63) begin
-              state <= DRAIN;
-            end
-          end
-        end
-
-        // Let the a half catch up with round 63
-        DRAIN: begin
-          state <= FINISH;
-          lagging <= 1'b0;
-          step <= 3'd0;
-        end
-
-        // FINISH, and the unused codes
-        default: begin
-          step <= step + 3'd1;
-          if (step == 3'd7) begin
-            produced <= 7'd0;
-            round <= 6'd0;
-            if (last_block) begin
-              state <= IDLE;
-              done <= 1'b1;
-            end else begin
-              state <= ROUND;
-              first_sum <= 1'b1;
-            end
-          end
-        end
-      endcase
+      first_sum <= first_sum_next;
+      lagging <= lagging_next;
+      last_block <= last_block_next;
+      position <= position_next;
+      done <= done_next;
+      consume <= consume_next;
+      advance <= advance_next;
+      loading <= loading_next;
+      finishing <= finishing_next;
+      d_select <= !finishing_next && first_sum_next;
+      b_select <= !finishing_next && !first_sum_next && advance_next;
+      c_select <= !finishing_next && !first_sum_next && !advance_next;
     end
   end
 
