@@ -38,15 +38,18 @@ the binary from the project root, for example with
 A run prints its progress with the simulation time, and its last line is
 ``BENCH PASS`` or ``BENCH FAIL``. Every failed check prints a line that starts
 with ``BENCH FAIL:``. A run stops after 25 failures, at the first time-out of
-a handshake, and at its watchdog (4 ms of simulated time for ``workload``,
-8 ms for ``sessions``, 3 ms for the others).
+a handshake, and at its watchdog (3 ms of simulated time for ``workload``,
+5 ms for ``sessions``, 2 ms for the others).
 
 Vectors
 -------
 
 The bench reads ``trng.hex``, ``nonces.hex`` and ``key<L>.hex`` for L = 1024,
-1088, 2048, 3008 and 3072, and fails at once if one is missing or if a key
-file disagrees with ``nonces.hex``. The TRNG words are offered in order from
+1088, 2048, 3008 and 3072. It fails at once if one is missing, if a key file
+disagrees with ``nonces.hex``, or if the SHA-256 of a key blob differs from
+the digest in its file. The bench computes SHA-256 itself (FIPS 180-4), so
+it can also build key blobs of other lengths and load their digest into
+``fuse_key_digest``. The TRNG words are offered in order from
 word 0 after every core reset and after every exit from test mode, so the
 k-th good ``GET_CHALLENGE`` after a reset returns nonce k. The bench tracks k
 and uses the signature of challenge k from the key file.
@@ -85,69 +88,89 @@ Runs
        enable stay low and the ring is silent. Then the first ring frame
        (hop count 1) must leave two cycles after it arrives, and the first
        APB access must add at most 3 cycles, blocked and then forwarded
-       after a grant and another idle stretch.
+       after a grant and another idle stretch of 500 cycles.
      - ``idle_start_ns``, ``idle_end_ns``
    * - ``hash``
      - 16 ``GET_CHALLENGE`` and 3,072-bit ``LOAD_KEY`` pairs back to back.
        Every nonce must equal ``nonces.hex`` and every key is accepted.
      - ``hash_start_ns``, ``hash_end_ns``
    * - ``sessions``
-     - Sessions at 1,024, 1,088, 2,048 and 3,008 bits (challenges 0 to 3),
-       with ``MOD_LEN`` written and read back over the ring and random stalls
-       on ``mbox_rsp_ready``. Each response, ``STATUS`` before, during and
-       after the verification, ``LAST_STATUS``, ``GRANT0`` to ``GRANT7`` and
-       the enables after ``OK``.
-     - none
+     - Sessions at 1,024, 1,088, 2,048 and 3,008 bits (challenges 0 to 3,
+       which grant the four permission patterns of the key files), with
+       ``MOD_LEN`` written and read back over the ring, random gaps between
+       request words and random stalls on ``mbox_rsp_ready``. Each response,
+       ``STATUS`` before, during and after the verification, ``LAST_STATUS``,
+       ``GRANT0`` to ``GRANT7`` and the enables after ``OK``.
+       Nineteen times ``MUL_CYCLES`` must fit the verification (see the
+       readings below). ``MUL_CYCLES_HI`` must keep the byte captured by the
+       previous read of
+       ``MUL_CYCLES_LO`` across a new multiply and a refused write to
+       ``MUL_CYCLES_LO``. Each grant is then checked on the debug APB (every
+       domain, direction and security level, and 24 random accesses with
+       idle gaps). The first three grants end with a ``LOCK`` message, a
+       ``CONTROL`` write and a ``LOCK`` with 5 payload words, each within 3
+       cycles, after which every APB access must be blocked.
+     - ``mul1024_cycles``, ``lock_mailbox_cycles``, ``lock_ring_cycles``
    * - ``errors``
      - ``ERR_SEQUENCE``, unknown opcodes, a short and an over-long
        ``GET_CHALLENGE`` (neither draws entropy), S equal to N and above N,
-       a valid signature of another challenge, a wrong digest, ``fuse_valid``
-       low, a short ``LOAD_KEY``, ``MOD_LEN`` of 15 and 49, a wrong length
-       word, a stalled TRNG, a debugger that stops reading and offers its
-       next header early, and ``MOD_LEN`` changed after ``LOAD_KEY``.
-       ``FAIL_COUNT`` is read after each counted error and cleared by a
-       write.
+       S equal to N for keys of 1,280, 1,792 and 2,560 bits that the bench
+       builds, a valid signature of another challenge, a wrong digest,
+       ``fuse_valid`` low, a short ``LOAD_KEY``, ``MOD_LEN`` of 15 and 49, a
+       wrong length word, a stalled TRNG, a debugger that stops reading and
+       offers its next header early, and ``MOD_LEN`` changed after
+       ``LOAD_KEY``. ``FAIL_COUNT`` is read after each counted error and
+       cleared by a write.
      - none
    * - ``locks``
-     - A grant, then a lock from each source: ``LOCK`` message, ``CONTROL``
-       write, rising ``test_mode`` and falling ``core_rst_n``. Also a
-       ``LOCK`` with payload, a ring lock during a verification
-       (``ERR_LOCKED``, no grant) and a ring lock while ``GET_CHALLENGE``
-       waits for entropy (the challenge completes and its session succeeds).
-     - ``lock_mailbox_cycles``, ``lock_ring_cycles``,
-       ``lock_testmode_cycles``, ``lock_reset_cycles``
+     - A ring lock while ``GET_CHALLENGE`` waits for entropy (the challenge
+       completes and its session succeeds), then a lock by rising
+       ``test_mode`` and by falling ``core_rst_n``, each with a grant.
+       ``MUL_CYCLES_LO`` and ``MUL_CYCLES_HI`` must read 0 after the core
+       reset. Then
+       ring locks during a ``LOAD_KEY`` payload and at five points of a
+       ``SIGNATURE``: during its payload, 30, 92 and 1,000 cycles after its
+       last word, and 28 cycles before the response of an identical
+       verification measured earlier in the run. With the present RTL these
+       land in the challenge hash, the range check, the multiplies and the
+       final compare. Every one must give ``ERR_LOCKED`` and no grant, and
+       ``FAIL_COUNT`` must stay 0.
+     - ``lock_testmode_cycles``, ``lock_reset_cycles``
    * - ``apb``
-     - Every domain, read and write, secure and non-secure, with no grant
-       and with each of the four permission patterns of the key file. Then
-       random accesses back to back and after idle gaps, 0 to 3 random wait
-       states and 17 fixed ones, a lock before an access, a ring lock during
-       a forwarded access with 80 wait states, and ``test_mode`` raised during
-       a forwarded access.
+     - Every domain, read and write, secure and non-secure, with no grant and
+       with the full grant, random accesses back to back and after idle
+       gaps, 0 to 3 random wait states and 17 fixed ones. Then a forwarded
+       access that the target holds while a ring lock and a whole new
+       session pass, which must still end with ``PSLVERR`` = 1 and
+       ``PRDATA`` = 0, followed by a normal access. Last, ``test_mode``
+       raised during a forwarded access.
      - ``apb_added_cycles``
    * - ``ring``
      - Reset values of every register, ``STATUS`` before and after
        instantiation and with ``fuse_valid`` low, writes to read-only and
        missing registers, ``MOD_LEN`` read back, hop counts 1, 2, 77 and 127,
-       an answered frame and a short frame passed on, ``FAIL_COUNT`` clear,
-       ``MUL_CYCLES_HI`` capture, answers while the core is in reset, and the
-       first frame after a quiet stretch.
-     - ``mul1024_cycles``
+       an answered frame and a short frame passed on, a write frame that
+       arrives while the node holds a read (it must be dropped), ``FAIL_COUNT``
+       clear, answers while the core is in reset, and the first frame after a
+       quiet stretch.
+     - none
    * - ``resets``, seeds 1 and 2
-     - A core reset alone during ``LOAD_KEY``, a ring read and a waiting APB
-       access. A ring reset alone during a frame, ``LOAD_KEY`` and an APB
-       access (session, grants and ``MOD_LEN`` survive). Both resets together
-       with traffic on every port. The first mailbox header and the first
-       ring frame after each reset. Both resets at a random point of random
-       traffic. Each reset, and both, cutting a ring write of ``MOD_LEN`` at
-       24 offsets of one core cycle plus a random fraction. Every reset is
-       held for exactly 60 ns.
+     - A ring reset alone during a frame, ``LOAD_KEY`` and an APB access
+       (session, key, grants and ``MOD_LEN`` survive). A core reset alone
+       during ``LOAD_KEY``, a ring read and an APB access that waits on the
+       target. Both resets together with traffic on every port. The first
+       mailbox header and the first ring frame after each reset. Both resets
+       at a random point of random traffic, followed by a challenge and a
+       key. Each reset, and both, cutting a ring write of ``MOD_LEN`` at 24
+       offsets of one core cycle plus a random fraction. Every reset is held
+       for exactly 60 ns.
      - none
    * - ``testmode``
      - ``test_mode`` raised with a key accepted, 200 cycles of random
-       ``scan_en`` and ``scan_in``, then lowered. Registers are back at reset,
-       the old session is gone and a new session succeeds from nonce 0. Then
-       ``scan_en`` and ``scan_in`` toggle during a whole session with
-       ``test_mode`` low, and the grant is as requested.
+       ``scan_en`` and ``scan_in``, then lowered. Registers (``MUL_CYCLES_LO``
+       among them) are back at reset and the old session is gone. A new session from nonce 0 then runs
+       with ``scan_en`` and ``scan_in`` toggling and ``test_mode`` low, and
+       the grant is as requested.
      - none
 
 Checks that always run
@@ -210,6 +233,16 @@ Where :doc:`interface` leaves room, the bench takes these readings:
 - For a refused ring write, the value byte of the answer is not checked.
 - ``MUL_CYCLES`` must be at least 16m^2/5 cycles (7,372 at 3,072 bits),
   because 5 elements can form at most 5 digit products a cycle.
+- The 19 multiplies of a verification are equally long and run one after
+  another, so 19 times ``MUL_CYCLES`` must lie between 90% and 100% of the
+  cycles from the last ``SIGNATURE`` word to the response header. This is
+  checked in ``workload`` and ``sessions``.
+- The Hash_DRBG counts as instantiated once ``STATUS`` bit 4 reads 1. The
+  bench polls it over the ring after the 12th TRNG word instead of waiting
+  a fixed time.
+- A verification is still in progress about 12 core cycles before its
+  response header is offered, so a lock that reaches the core then must
+  give ``ERR_LOCKED``. The ``locks`` run relies on this for its last lock.
 
 Not covered
 -----------
@@ -218,5 +251,6 @@ The bench does not saturate ``FAIL_COUNT`` at 255, because that takes 255
 challenges and the TRNG file holds words for 62. It does not aim a lock at
 the same core cycle as the end of a verification or a ``FAIL_COUNT`` write
 at the same cycle as a counted failure, because neither can be placed from
-the ports. The scan chains are exercised by the scan shift simulation, not
-by this bench.
+the ports to the cycle. The scan chains are exercised by the scan shift
+simulation, not by this bench, and the test pins of the clock gates only
+act on what those chains shift.

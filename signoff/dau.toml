@@ -39,3 +39,28 @@ mode = "func"
 [[timing.macro_pin]]
 name = ["u_mem_*/u_macro/A_DOUT*"]
 reason = "The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the picofarad, a value written in farads; the SDC holds these pins to 0.064 pF, the end of the pin's own load tables"
+
+[[coverage.exclude]]
+module = "dau_hash_msg"
+text = ["2'd2: aligned"]
+reason = "dau_hash drives shift with 0, 1 or 3 only; no Hash_DRBG or blob message starts two bytes into a word"
+
+[[coverage.exclude]]
+module = "dau_mailbox"
+text = ["default: begin"]
+reason = "frame_state holds six named codes of eight, resets to FRAME_START and moves only between named codes"
+
+[[coverage.exclude]]
+module = "dau_ring"
+text = ["default: begin"]
+reason = "the node state holds six named codes of eight, resets to IDLE and moves only between named codes"
+
+[[coverage.exclude]]
+module = "dau_seq"
+text = ["default: begin"]
+reason = "the sequencer state holds eleven named codes of sixteen, resets to STATE_IDLE and moves only between named codes"
+
+[[coverage.exclude]]
+module = "dau_seq"
+text = ["if (response_taken) begin"]
+reason = "the sequencer enters STATE_RESPOND only after payload_done, which is the mailbox's FRAME_WAIT, and the mailbox leaves FRAME_WAIT only by taking the response, so response_taken is high in the first RESPOND cycle"
