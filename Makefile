@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 export TMPDIR := /tmp
 
@@ -17,16 +18,16 @@ SETTINGS := $(WORK)/settings
 VIEWS := $(ROOT)/build/views
 
 DAU_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC := constraints/dau_func.sdc constraints/dau_shift.sdc
+SDC := constraints/dau_flow.sdc constraints/dau_func.sdc constraints/dau_shift.sdc
 
 ORFS := $(MAKE) --no-print-directory -C $(WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_HOME=$(FLOW_HOME) \
-	DAU_RTL="$(DAU_RTL)" NUM_CORES=4
+	DAU_RTL="$(DAU_RTL)" NUM_CORES=8
 
-.PHONY: all model bench synth outline floorplan place cts route final views \
+.PHONY: all model unit bench synth outline floorplan place cts clock-report grt route final eco images views \
 	ci ci-flow check-floorplan early signoff clean-flow FORCE
 
-all: final
+all: views
 
 # Model and testbench
 model:
@@ -34,7 +35,7 @@ model:
 	$(PYTHON) model/gen_cases.py
 
 bench:
-	signoff run signoff/dau.toml --only lock,design,bench --out build/signoff-bench
+	signoff run signoff/dau.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # Record each stage's settings, rewritten only when they change
 define stage-settings
@@ -98,35 +99,67 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/pins.tcl flow/scan_stitch.tcl flow/supply_connect.tcl $(SETTINGS)/place.txt
 	$(ORFS) do-place
 
-# Clock tree
+# Clock tree, with the SRAM branch advanced and timing repaired
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/post_cts.tcl $(SETTINGS)/cts.txt
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/post_cts.tcl $(SDC) $(SETTINGS)/cts.txt
 	$(ORFS) do-cts
 
-# Routing
+clock-report: $(RESULTS)/4_cts.odb flow/clock_report.tcl
+	DAU_RESULTS=$(RESULTS) DAU_WORK=$(WORK) DAU_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) -no_init -exit flow/clock_report.tcl 2>&1 | tee $(REPORTS)/clock_tree.txt
+
+# Global routing with its repair and antenna rounds
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/grt_layers.tcl $(SETTINGS)/route.txt
+	$(ORFS) do-5_1_grt
+
+# Fill and detailed routing
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(SETTINGS)/route.txt
-	$(ORFS) do-route
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/fill.tcl
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Fill, final reports and GDS
+# Final reports, parasitics and GDS
 final: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(SETTINGS)/final.txt
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-# Hand-off views
-views: $(RESULTS)/6_final.gds flow/views.tcl
+# Incremental repair of the routed design, written as its own flow variant
+FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+ECO := $(WORK)/results/ihp-sg13g2/dau/eco
+ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/dau/eco
+
+eco: $(ECO)/6_final.gds
+
+$(ECO)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl
+	@mkdir -p $(ECO) $(ECO_REPORTS) $(WORK)/logs/ihp-sg13g2/dau/eco
+	DAU_RESULTS=$(RESULTS) DAU_ECO=$(ECO) DAU_WORK=$(WORK) DAU_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
+		DAU_FILL_CELLS="$(FILL_CELLS)" $(OPENROAD) -no_init -threads 8 -exit flow/eco.tcl 2>&1 | tee $(ECO_REPORTS)/eco.txt
+	$(ORFS) FLOW_VARIANT=eco do-finish
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+# Layout pictures for runs/
+images: $(RESULTS)/3_place.odb $(ECO)/6_final.gds flow/image.tcl
+	DAU_DB=$(RESULTS)/3_place.odb DAU_IMAGE=$(WORK)/dau_placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl
+	DAU_DB=$(ECO)/6_final.odb DAU_IMAGE=$(WORK)/dau_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl
+	convert $(WORK)/dau_placed.png -colors 32 PNG8:runs/dau_placed.png
+	convert $(WORK)/dau_routed.png -colors 32 PNG8:runs/dau_routed.png
+
+# Hand-off views from the repaired database
+views: $(ECO)/6_final.gds flow/views.tcl
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/dau_top.gds
-	cp $(SDC) $(VIEWS)/
+	cp $(ECO)/6_final.gds $(VIEWS)/dau_top.gds
+	cp constraints/dau_func.sdc constraints/dau_shift.sdc $(VIEWS)/
 	for corner in slow fast; do \
-		DAU_RESULTS=$(RESULTS) DAU_VIEWS=$(VIEWS) DAU_CORNER=$$corner DAU_ROOT=$(ROOT) \
+		DAU_RESULTS=$(ECO) DAU_VIEWS=$(VIEWS) DAU_CORNER=$$corner DAU_ROOT=$(ROOT) \
 			DAU_WORK=$(WORK) FLOW_HOME=$(FLOW_HOME) \
-			$(OPENROAD) -no_init -exit flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+			$(OPENROAD) -no_init -exit flow/views.tcl 2>&1 | tee $(ECO_REPORTS)/views_$$corner.log; \
 	done
+	ls -l $(VIEWS)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(RESULTS)/3_place.odb
@@ -142,14 +175,33 @@ ci-flow: $(RESULTS)/3_place.odb
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/dau.toml --early $(RESULTS)/3_place.odb
 
-ci: bench ci-flow check-floorplan early
+# Model self-checks, unit benches and the four-state reset check
+unit:
+	$(PYTHON) model/check_model.py
+	bash tests/unit/ctrl/run.sh
+	bash tests/unit/hash/run.sh
+	bash tests/unit/mont/run.sh
+	bash tests/unit/top/run.sh 1024
+	bash scripts/run_xcheck.sh
 
-# Everything from a clean checkout, then the sign-off command
+ci: unit bench ci-flow check-floorplan early
+
+# Everything from a clean checkout, then the sign-off command and the project's own checks
 signoff:
 	rm -rf $(WORK)
 	$(MAKE) model
 	$(MAKE) views
-	signoff run signoff/dau.toml
+	$(MAKE) clock-report
+	failed=""; \
+	signoff run signoff/dau.toml || failed="$$failed signoff"; \
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(ECO)/6_final.gds || failed="$$failed check_topmetal2"; \
+	DAU_DB=$(ECO)/6_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
+	scripts/run_xcheck.sh || failed="$$failed run_xcheck"; \
+	scripts/run_scan_sim.sh $(ECO)/6_final.odb || failed="$$failed run_scan_sim"; \
+	scripts/flop_gating.sh $(ECO)/6_final.odb || failed="$$failed flop_gating"; \
+	$(PYTHON) scripts/power_ratio.py || failed="$$failed power_ratio"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: all checks passed"
 
 clean-flow:
 	rm -rf $(WORK)

@@ -34,6 +34,11 @@ set_load 0.020 [all_outputs]
 set_load 0.050 [dau_outputs tapb_*]
 set_load 0.050 [dau_outputs dom_*]
 
+# SRAM read data
+# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is
+# the pF, which is a value in farads. Hold the pins to 0.064 pF, the end of their own load tables.
+set_max_capacitance 0.064 [get_pins u_mem_*/u_macro/A_DOUT*]
+
 # Process variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -88,18 +93,37 @@ set_input_delay {*}$ring_outside -min 0.0 $ring_control
 set_output_delay {*}$ring_outside -max 10.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[8]}]
 
-# Crossing between ring_clk and core_clk
-# The ring node and the register file exchange a four-phase request and acknowledge
-# through dau_sync, with the data held stable while the request is up, and the lock
-# request and the cross-domain reset copies pass through their own dau_sync. Bound
-# every ring-to-core path to one core_clk period so that the data settles before the
-# synchronized request can sample it.
-set_max_delay -ignore_clock_latency 7.30 -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Hold is meaningless between asynchronous clocks, only the bound above applies.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Ring to core crossing
+# The ring node raises access_request and holds its frame (header, access_wdata) until the
+# acknowledge, and lock_request and the ring reset copy each enter the core through a
+# dau_sync. A bound of one core_clk period lets the request settle into the first stage
+# within a cycle, and the held frame settle before the synchronized request selects it.
+set ring_to_core [get_pins {u_regs/u_request_sync/stage1*/D u_domain/u_lock_sync/stage1*/D u_clkrst/u_ring_ok_core_sync/stage1*/D}]
+set ring_frame [get_pins {u_ring/header*/CLK u_ring/access_wdata*/CLK}]
 
-# Bound every core-to-ring path (acknowledge, read data, reset copy) to one ring_clk period,
-# for the same reason in the other direction.
-set_max_delay -ignore_clock_latency 20.0 -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Hold is meaningless between asynchronous clocks, only the bound above applies.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The first stages of the synchronizers sample asynchronously, so they only get the bound.
+set_max_delay -ignore_clock_latency 7.30 -from [get_clocks ring_clk] -to $ring_to_core
+# Hold is not checked across the asynchronous clocks, only the bound above applies.
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
+
+# The frame is held stable while access_request is high, so the core reads it only behind its synchronizer.
+set_max_delay -ignore_clock_latency 7.30 -from $ring_frame -to [get_clocks core_clk]
+# The frame does not change while the core can sample it, so it has no hold requirement.
+set_false_path -hold -from $ring_frame -to [get_clocks core_clk]
+
+# Core to ring crossing
+# The register file returns access_ack with its response (access_rdata, access_error) held
+# until the request falls, and the lock acknowledge and the core reset copy each enter the
+# ring domain through a dau_sync. The bound is one ring_clk period, for the same reasons.
+set core_to_ring [get_pins {u_ring/u_ack_sync/stage1*/D u_ring/u_lock_ack_sync/stage1*/D u_clkrst/u_core_ok_ring_sync/stage1*/D}]
+set core_response [get_pins {u_regs/access_rdata*/CLK u_regs/access_error*/CLK}]
+
+# The first stages of the synchronizers sample asynchronously, so they only get the bound.
+set_max_delay -ignore_clock_latency 20.0 -from [get_clocks core_clk] -to $core_to_ring
+# Hold is not checked across the asynchronous clocks, only the bound above applies.
+set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring
+
+# The response is held stable while access_ack is high, so the ring node reads it only behind its synchronizer.
+set_max_delay -ignore_clock_latency 20.0 -from $core_response -to [get_clocks ring_clk]
+# The response does not change while the ring node can sample it, so it has no hold requirement.
+set_false_path -hold -from $core_response -to [get_clocks ring_clk]

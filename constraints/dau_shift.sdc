@@ -34,6 +34,11 @@ set_load 0.020 [all_outputs]
 set_load 0.050 [dau_outputs tapb_*]
 set_load 0.050 [dau_outputs dom_*]
 
+# SRAM read data
+# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is
+# the pF, which is a value in farads. Hold the pins to 0.064 pF, the end of their own load tables.
+set_max_capacitance 0.064 [get_pins u_mem_*/u_macro/A_DOUT*]
+
 # Process variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -64,15 +69,31 @@ set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
 set_output_delay {*}$ring_outside -max 16.0 $ring_outputs
 set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 
-# Crossing between ring_clk and core_clk
-# The clocks stay asynchronous in test, and the chains never cross between them. The
-# four-phase handshake, the lock request and the reset copies keep the functional bound of
-# one destination period so that the crossing still settles before its synchronizer samples.
-set_max_delay -ignore_clock_latency 40.0 -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Hold is meaningless between asynchronous clocks, only the bound above applies.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Crossings between ring_clk and core_clk
+# The clocks stay asynchronous in test and no chain crosses between them. The handshake
+# synchronizers and the held frame and response keep their functional bound of one
+# destination period, here 40 ns.
+set ring_to_core [get_pins {u_regs/u_request_sync/stage1*/D u_domain/u_lock_sync/stage1*/D u_clkrst/u_ring_ok_core_sync/stage1*/D}]
+set ring_frame [get_pins {u_ring/header*/CLK u_ring/access_wdata*/CLK}]
+set core_to_ring [get_pins {u_ring/u_ack_sync/stage1*/D u_ring/u_lock_ack_sync/stage1*/D u_clkrst/u_core_ok_ring_sync/stage1*/D}]
+set core_response [get_pins {u_regs/access_rdata*/CLK u_regs/access_error*/CLK}]
 
-# Same bound in the other direction.
-set_max_delay -ignore_clock_latency 40.0 -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Hold is meaningless between asynchronous clocks, only the bound above applies.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The first stages of the synchronizers sample asynchronously, so they only get the bound.
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks ring_clk] -to $ring_to_core
+# Hold is not checked across the asynchronous clocks, only the bound above applies.
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
+
+# The frame is held stable while access_request is high, so the core reads it only behind its synchronizer.
+set_max_delay -ignore_clock_latency 40.0 -from $ring_frame -to [get_clocks core_clk]
+# The frame does not change while the core can sample it, so it has no hold requirement.
+set_false_path -hold -from $ring_frame -to [get_clocks core_clk]
+
+# The first stages of the synchronizers sample asynchronously, so they only get the bound.
+set_max_delay -ignore_clock_latency 40.0 -from [get_clocks core_clk] -to $core_to_ring
+# Hold is not checked across the asynchronous clocks, only the bound above applies.
+set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring
+
+# The response is held stable while access_ack is high, so the ring node reads it only behind its synchronizer.
+set_max_delay -ignore_clock_latency 40.0 -from $core_response -to [get_clocks ring_clk]
+# The response does not change while the ring node can sample it, so it has no hold requirement.
+set_false_path -hold -from $core_response -to [get_clocks ring_clk]

@@ -16,8 +16,23 @@ set_io_pin_constraint -region left:* -pin_names [dau_pins {mbox_* dapb_*}]
 # East, toward the cores
 set_io_pin_constraint -region right:* -pin_names [dau_pins {tapb_* dom_*}]
 
-# North, entropy and fuses
-set_io_pin_constraint -region top:* -pin_names [dau_pins {trng_* fuse_*}]
+# Find the SRAM stack, which no signal can cross on Metal1 to Metal4
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set stack_x0 ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set left [expr {double([[$inst getBBox] xMin]) / $dbu}]
+        if {$stack_x0 eq "" || $left < $stack_x0} {
+            set stack_x0 $left
+        }
+    }
+}
+set west_end [expr {floor($stack_x0 - 20.0)}]
+puts "pins: north and south pins west of x = $west_end um, beside the SRAM stack"
 
-# South, ring, clocks, resets, test and scan
-set_io_pin_constraint -region bottom:* -pin_names [dau_pins {ring_* core_clk core_rst_n test_mode scan_en scan_in* scan_out*}]
+# North, entropy and fuses, above the hash unit in the north-west corner
+set_io_pin_constraint -region top:0-$west_end -pin_names [dau_pins {trng_* fuse_*}]
+
+# South, ring, clocks, resets, test and scan, in the south-west corner
+set_io_pin_constraint -region bottom:0-$west_end -pin_names [dau_pins {ring_* core_clk core_rst_n test_mode scan_en scan_in* scan_out*}]

@@ -22,6 +22,12 @@ foreach inst $keep {
     unset_dont_touch [get_cells [$inst getName]]
 }
 
+# Read the constraints again
+# The swap drops the swapped flops from the crossing exceptions and leaves those exceptions
+# empty, which the next stage cannot read back. Clear them all and read the file afresh.
+sta::clear_sta
+source $::env(DAU_SDC)
+
 # Find test_en as the net on every clock gate's SCE pin
 set test_en ""
 foreach inst [$block getInsts] {

@@ -26,6 +26,6 @@ write_timing_model -library_name dau_top_$corner $views/dau_top_$corner.lib
 if {$corner eq "slow"} {
     puts "views: abstract LEF, netlist and parasitics"
     write_abstract_lef -bloat_occupied_layers $views/dau_top.lef
-    write_verilog $views/dau_top.v
+    file copy -force $results/6_final.v $views/dau_top.v
     file copy -force $results/6_final.spef $views/dau_top.spef
 }

@@ -24,4 +24,4 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 echo "hash: running"
 log=$out/run.log
 "$out/obj/Vdau_hash_tb" +vectors="$out" +verilator+rand+reset+2 +verilator+seed+"${SEED:-1}" | tee "$log"
-tail -n 1 "$log" | grep -q "^BENCH PASS"
+grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"

@@ -1,0 +1,124 @@
+Run records
+===========
+
+Each run below was made with ``make`` on the RTL then in ``rtl/``, on eight
+threads. Timing is the functional mode at the worst of the slow and fast
+corners, read by ``flow/figures.tcl`` with placement parasitics unless noted.
+Area is standard-cell area without fill, in um2. A dash means that the run did
+not reach the stage that gives the figure. The RTL state is named by the time
+of its last change, because it was not yet committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL state
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - e4-a
+     - 19:13, four elements, 41,374 cells
+     - placement
+     - -1.230
+     - -44.40
+     - -0.393
+     - -
+     - -
+     - 774,633
+   * - e4-a tree
+     - as e4-a
+     - clock tree, hold repair only (trial)
+     - -1.47 (1)
+     - -
+     - 0.03 (1)
+     - -
+     - -
+     - -
+   * - e4-b
+     - 19:37, four elements, 39,147 cells
+     - floorplan, stopped (STA-0562)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - e4-c
+     - as e4-b
+     - clock tree, stopped in setup repair
+     - -1.366 (placed)
+     - -42.43 (placed)
+     - -0.402 (placed)
+     - -
+     - -
+     - 732,758 (placed)
+   * - e3-a
+     - 19:55, three elements, 36,082 cells
+     - global route, stopped
+     - -0.22 (1)
+     - -
+     - 0.030
+     - 5,167 (2)
+     - -
+     - 790,841 (tree)
+   * - e3-b
+     - 20:30, three elements, 35,724 cells
+     - global route, stopped
+     - -0.15 (1)
+     - -
+     - 0.03 (1)
+     - 5,210 (2)
+     - -
+     - 697,105 (placed)
+   * - e3-c
+     - 20:54, three elements
+     - global route with fences, stopped
+     - -0.17 (1)
+     - -
+     - 0.03 (1)
+     - 4,551 (2)
+     - -
+     - -
+   * - e3-d
+     - as e3-c, 33,938 cells
+     - global route with pins beside the stack, stopped
+     - -1.494 (tree)
+     - -23.18 (tree)
+     - 0.012 (tree)
+     - 2,719 (2)
+     - -
+     - 827,546 (tree)
+
+   * - e3-e
+     - as e3-c
+     - global route with 60 um channels, stopped
+     - -1.895 (tree)
+     - -30.14 (tree)
+     - -0.027 (tree)
+     - 2,459 (2)
+     - -
+     - 827,181 (tree)
+
+(1) As printed by ``flow/post_cts.tcl`` on the flow SDC, after repair.
+(2) Summed overflow of the router's congestion report after its first five
+extra iterations.
+
+No run has reached detailed routing yet, so there is no DRC count, routed
+picture, hand-off view or sign-off run. The placed picture
+(``dau_placed.png``) is run e3-d after the clock tree, with the wrapper
+channels fenced and the north and south pins west of the stack.
+
+Records
+-------
+
+.. toctree::
+
+   synth_first
+   place_first
+   floorplan_sdc
+   clock_tree
+   global_route

@@ -1,0 +1,97 @@
+Clock tree and the SRAM branch
+==============================
+
+The clock tree was built on the placement of the three-element RTL with
+``CTS_CLUSTER_SIZE = 8``, ``CTS_CLUSTER_DIAMETER = 60`` and
+``CTS_BUF_DISTANCE = 100``, so that no buffer drives more than the kit's
+fanout limit of 8. The builder took 15 s. Timing repair then ran in
+``flow/post_cts.tcl`` on the flow SDC, at both corners.
+
+SRAM clock pins
+---------------
+
+The tree builder balances every gate under ``core_clk``, including
+``u_clkrst/u_mem_icg``, through chains of ``buf_16`` delay buffers that
+several gates share. As built, the SRAM clock pins came out after the
+register leaves, not ahead of them::
+
+    post_cts: SRAM clock pins -0.266 ns ahead of the registers as built
+    post_cts: u_mem_icg clock moved from delaynet_30_core_clk to delaynet_39_core_clk
+    post_cts: SRAM clock pins 0.451 ns ahead of the registers
+
+``flow/post_cts.tcl`` now walks up the delay chain in front of
+``u_mem_icg`` and connects the gate's clock to the net whose arrival gives a
+lead of about 0.5 ns, in at most three passes. The other gates on the chain
+keep their taps. Some of the balancing buffers carry hierarchical names
+(``u_clkrst/u_mem_icg/delaybuf_96_core_clk``), which the first version of the
+walk missed.
+
+Repair buffer chains
+--------------------
+
+After setup and hold repair, the worst path ran through 27 ``rebuffer`` cells
+in series, which setup repair had strung on a side path of the accumulator::
+
+    u_mont/u_acc/sum[35]$_DFF_P_/D (sg13g2_sdfrbpq_1)   10.44   11.16   -0.72 (VIOLATED)
+         1    0.01    0.06    0.14    7.80 ^ u_mont/u_acc/rebuffer19288/X (sg13g2_buf_1)
+         ...
+         1    0.00    0.04    0.10   10.83 ^ u_mont/u_acc/rebuffer19262/X (sg13g2_buf_1)
+
+``flow/post_cts.tcl`` now removes every repair buffer that drives or follows
+another one (59 of 83), then repairs setup again without buffering and hold
+after it. Note that ``remove_buffers`` must get the names expanded
+(``remove_buffers {*}$names``). Given one list argument, it matched nothing
+and removed all 7,316 buffers of the design, the clock tree included, which
+left setup at -23.6 ns in a trial.
+
+Setup repair is capped at 2,000 iterations (``DAU_REPAIR_ITERATIONS``). On the
+four-element RTL it ran 1,100 iterations at -1.31 ns on the carry loop without
+gain.
+
+Figures
+-------
+
+All at the slow corner, read by ``make clock-report`` on ``4_cts.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core register insertion (min, mean, max)
+     - 3.704, 3.943, 4.208 ns
+   * - Core register skew
+     - 0.504 ns over 5,236 registers
+   * - Ring register insertion (min, mean, max)
+     - 1.122, 1.172, 1.192 ns
+   * - SRAM clock pins
+     - 3.487 to 3.496 ns, 0.451 ns ahead of the register mean
+   * - Hold buffers on SRAM inputs
+     - 2
+   * - Hold buffers in all
+     - 227
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (func SDC, both corners)
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+   * - Placement, ideal clocks
+     - -0.159
+     - -0.53
+     - -0.375
+   * - Tree, first repair
+     - -0.724
+     - -3.63
+     - 0.030
+   * - Tree, chains removed and repaired again
+     - -0.22
+     -
+     - 0.030
+
+The remaining misses end on ``u_mont/u_acc/sum``. Their launch registers in
+the elements are clocked about 0.5 ns after the accumulator's capture
+registers, because both sit behind two levels of gating on branches that the
+builder balances only coarsely.
