@@ -4,9 +4,9 @@ Design review
 The plan in :doc:`specification` was reviewed before any design work by
 working concrete cases through it and recomputing its budgets. Findings R1
 to R9 came from that review and P1 to P6 from a second reading of the plan
-against :doc:`interface`. Each fix is already part of the specification. No
-covering run has been recorded yet, so the last column names the planned
-test or run, and its result will be kept in ``runs/``.
+against :doc:`interface`. Each fix is already part of the specification.
+The last column names the test or run that covers the finding, and the
+results measured so far follow the table. P7 and P8 were found by the runs.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +140,83 @@ test or run, and its result will be kept in ``runs/``.
      - The second stage and the filter control sit on leaf gates enabled by
        the captured select.
      - Bench runs ``apb`` and ``idle`` (latency from idle).
+   * - P7
+     - serious
+     - The stack blocks Metal1 to Metal4 over its whole width, and Metal5,
+       the only layer allowed over the macros, runs horizontally. The buses of
+       ``u_mem_s``, ``u_mem_n``, ``u_mem_x`` and ``u_mem_r2`` therefore have
+       no vertical path to the band and must run along 30 um channels to the
+       stack ends, which hold too few horizontal tracks.
+     - Open. Turning the macros into columns, so that every crossing runs on
+       Metal5, is being tried as a global-route experiment.
+     - Global-route overflow in ``runs/global_route.rst`` (2,459 to 5,210
+       summed overflow in five attempts).
+   * - P8
+     - minor
+     - The hash unit holds about 2,550 flops (V and C, the schedule, the
+       working variables, the chaining value and the nonce), so it cannot fit
+       the 8,000 cells planned for it.
+     - Accepted. The block's count is compared as ``logic_cells`` against
+       the specification's ceiling, and three elements keep it nearest the
+       planned 29,000.
+     - First synthesis and later counts in ``runs/synth_first.rst``.
+
+Results so far
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 60 32
+
+   * - No.
+     - Measured
+     - Source
+   * - R1
+     - ``FIGURE mul3072_cycles 12404`` at three elements (product 37,212
+       against 38,800), results bit-exact. The carry loop has slack at three
+       elements with the speed script after placement.
+     - bench ``workload``, ``runs/place_speed_script.rst``
+   * - R2
+     - Band density 55.7% at placement. Global routing does not converge
+       (see P7).
+     - ``runs/place_first.rst``, ``runs/global_route.rst``
+   * - R3, P2, P3
+     - ``testmode`` passes. The scan shift simulation on the placed netlist
+       flushes all nine chains and sees no enable, ``tapb_psel`` or
+       ``tapb_penable`` rise after a grant state is shifted in.
+     - bench ``testmode``, ``scripts/run_scan_sim.sh``
+   * - R4, P6
+     - The first ring frame after idle is forwarded, and the APB filter adds
+       3 cycles, from idle as well (``apb_added_cycles 3``).
+     - bench ``idle`` and ``apb``
+   * - R5, P4
+     - Both reset runs pass. The ring unit bench sweeps each reset alone and
+       both together over a register write (125 trials each) with no lost,
+       repeated, invented or corrupted access.
+     - bench ``resets``, ``tests/unit/ctrl/run.sh``
+   * - R6
+     - Enables low 1 core cycle after a ``LOCK`` header, 2 ring cycles after
+       a ring lock, at once for ``test_mode`` and the core reset.
+     - bench ``locks``
+   * - R7
+     - Sessions at 1,024, 1,088, 2,048 and 3,008 bits and the 3,072-bit
+       workload pass against the model. The array's unit bench runs the
+       19-multiply chain at three and four elements.
+     - bench ``sessions`` and ``workload``, ``tests/unit/mont/run.sh``
+   * - R8
+     - 41,374 logic cells at four elements (3,914 per element), so
+       ``ELEMENTS`` is 3. The latest synthesis counts 33,938.
+     - ``runs/synth_first.rst``
+   * - R9
+     - Die 1,723.68 x 1,149.12 um (1.5000:1), core utilization 52.88%.
+     - ``scripts/check_floorplan.tcl``
+   * - P1
+     - A ``MOD_LEN`` write after ``LOAD_KEY`` leaves the session's length
+       unchanged.
+     - bench ``errors``
+   * - P5
+     - An access held by the target across a lock ends with ``PSLVERR`` and
+       zero data.
+     - bench ``apb``
+
+All bench figures are from the sign-off bench check of this commit's RTL.

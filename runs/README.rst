@@ -103,6 +103,28 @@ of its last change, because it was not yet committed.
      - -
      - 827,181 (tree)
 
+   * - s3-a
+     - 19:55, speed script, 33,865 cells
+     - placement (own folder)
+     - -1.60
+     - -16.76
+     - -0.40
+     - -
+     - -
+     - -
+   * - s3-b
+     - 20:30, speed script, 33,865 cells
+     - placement (own folder)
+     - -0.74
+     - -10.98
+     - -0.36
+     - -
+     - -
+     - -
+
+Runs s3-a and s3-b were read at the slow corner only, with the script in
+``place_speed_script``.
+
 (1) As printed by ``flow/post_cts.tcl`` on the flow SDC, after repair.
 (2) Summed overflow of the router's congestion report after its first five
 extra iterations.
@@ -122,3 +144,4 @@ Records
    floorplan_sdc
    clock_tree
    global_route
+   place_speed_script
