@@ -147,10 +147,16 @@ results measured so far follow the table. P7 and P8 were found by the runs.
        ``u_mem_s``, ``u_mem_n``, ``u_mem_x`` and ``u_mem_r2`` therefore have
        no vertical path to the band and must run along 30 um channels to the
        stack ends, which hold too few horizontal tracks.
-     - Open. Turning the macros into columns, so that every crossing runs on
-       Metal5, is being tried as a global-route experiment.
+     - Open. Turning the macros into columns made it worse (16,702 summed
+       overflow, horizontal over the turned macros). Every remaining
+       overflowing net has both ends on opposite sides of a macro, so no legal
+       path lies inside its bounding box, which the global router's maze
+       search does not leave far. The next step is to register the outer
+       wrappers' inputs and read data at the stack ends, so that every net
+       has a free path inside its box. That is an RTL change (one more cycle
+       of memory latency for the outer macros) and is not yet made.
      - Global-route overflow in ``runs/global_route.rst`` (2,459 to 5,210
-       summed overflow in five attempts).
+       summed overflow in five attempts) and ``runs/grt_columns.rst``.
    * - P8
      - minor
      - The hash unit holds about 2,550 flops (V and C, the schedule, the

@@ -122,6 +122,11 @@ of its last change, because it was not yet committed.
      - -
      - -
 
+Run c3-a (``grt_columns``) turned the SRAMs into columns in a build folder of
+its own and stopped global routing after 12 extra iterations: post-CTS WNS
+-0.74 ns and TNS -6.06 ns (flow SDC), summed overflow 16,702 after five
+iterations, now horizontal over the turned macros.
+
 Runs s3-a and s3-b were read at the slow corner only, with the script in
 ``place_speed_script``.
 
@@ -144,4 +149,5 @@ Records
    floorplan_sdc
    clock_tree
    global_route
+   grt_columns
    place_speed_script
