@@ -149,8 +149,9 @@ results measured so far follow the table. P7 and P8 were found by the runs.
        stack ends, which hold too few horizontal tracks.
      - Open. Turning the macros into columns made it worse (16,702 summed
        overflow, horizontal over the turned macros). Every remaining
-       overflowing net has both ends on opposite sides of a macro, so no legal
-       path lies inside its bounding box, which the global router's maze
+       overflowing net has its ends on opposite sides of a macro. The likely
+       cause, found by reasoning and not yet tested, is that no legal path
+       lies inside such a net's bounding box, which the global router's maze
        search does not leave far. The next step is to register the outer
        wrappers' inputs and read data at the stack ends, so that every net
        has a free path inside its box. That is an RTL change (one more cycle
