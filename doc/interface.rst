@@ -9,7 +9,7 @@ alone, together with the reference model in ``model/``.
 
 All core-side ports are synchronous to ``core_clk`` (7.30 ns). The register
 ring ports are synchronous to ``ring_clk`` (20 ns), which is asynchronous to
-``core_clk``. The parameter ``ELEMENTS`` (3 or 4, default 4) sets the number of
+``core_clk``. The parameter ``ELEMENTS`` (3 or 4, default 3) sets the number of
 Montgomery processing elements and is readable in the ``CAPABILITY`` register.
 
 Port list

@@ -82,10 +82,11 @@ wrappers ``dau_icg`` (around ``sg13g2_slgcp_1``), ``dau_sync`` and
 The table sums to about 32,200 cells at four elements. About 1,200 of these
 are tie cells on the SRAMs' BIST and mask pins. The count that is compared
 with the specification's 29,000 is the sign-off figure ``logic_cells``, which
-leaves out buffers and ties. ``ELEMENTS`` is a parameter of ``dau_top`` with a
-default of 4, and the RTL supports 3 and 4. The first synthesis is run at 4,
-one element's cell count is read from the hierarchy, and ``ELEMENTS`` is then
-set to whichever of 3 and 4 brings ``logic_cells`` nearer 29,000.
+leaves out buffers and ties. ``ELEMENTS`` is a parameter of ``dau_top``, and
+the RTL supports 3 and 4. The first synthesis was run at 4 and counted 41,374
+logic cells, 3,914 of them in each element, so three elements (about 37,500)
+came nearer 29,000 and ``ELEMENTS`` now defaults to 3. The latest synthesis
+at three elements counts 33,938 (see ``runs/synth_first.rst``).
 
 Operation
 ---------
