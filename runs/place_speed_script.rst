@@ -60,3 +60,28 @@ being moved into registers computed a cycle early.
 The speed script was kept (``flow/config.mk``), because it gives 2,200 fewer
 logic cells, nearer the planned 29,000, at the same slack. The hold figures
 are before any hold repair.
+
+Later trials on the SHA-256 round
+---------------------------------
+
+After the operand selects were registered, the default flow (run e3-d) still
+missed in the round's ``a`` and ``e`` adds, by 1.62 ns at placement and
+1.49 ns after the clock tree. Two further trials decided nothing to keep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - ``ABC_CLOCK_PERIOD_IN_PS`` lowered from 7300 to 5000 and to 4000
+       (``make cts`` in build folders of their own)
+     - The netlist came out identical (33,938 logic cells, placed WNS
+       -1.622 ns, TNS -31.23 ns), because the speed script's mapping steps
+       take no delay target.
+   * - Each round split over two cycles, with the carry-save vectors
+       registered between them (scratch copy of ``dau_sha256.sv``)
+     - Unit bench and all eleven bench runs passed once the bench's fixed
+       1,500-cycle wait for a challenge was raised, but the pre-layout slack
+       of ``a`` stayed at +1.26 ns against +1.27 ns, for 227 more flops and
+       NONCE commands of 1,680 cycles against 965. It was not placed, and not
+       adopted.
