@@ -9,6 +9,7 @@
 source $::env(DAU_FLOW)/stack_nets.tcl
 
 dau_place_channels
+dau_place_band_registers
 set left [dau_split_stack_nets FIRM floorplan 0]
 if {$left} {
     error "channels: $left nets still leave a wrapper channel over a macro"

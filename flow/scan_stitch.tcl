@@ -114,24 +114,53 @@ proc remove_constant {inst} {
     odb::dbNet_destroy $net
 }
 
+# Whether a flop sits in a wrapper channel, whose clock comes late through a
+# stack-end buffer
+source $::env(DAU_FLOW)/stack_nets.tcl
+set zones [dau_stack_zones]
+
+proc in_channel {zones inst} {
+    lassign [$inst getLocation] x y
+    if {$x < [dict get $zones x0] || $x > [dict get $zones x1]} {
+        return 0
+    }
+    dict for {wrapper span} [dict get $zones channels] {
+        if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 for {set k 0} {$k < 9} {incr k} {
     set chain [lindex $chains $k]
     if {![llength $chain]} {
         error "scan: chain $k is empty"
     }
 
-    # Move a flop that captures from the other clock off the end of the chain
-    set end [expr {[llength $chain] - 1}]
-    while {$end >= 0 && [dau_is_first_stage [lindex $chain $end] $domains]} {
-        incr end -1
+    # Start and end the chain in the band, since its first and last flops are timed
+    # against the scan ports
+    set first [lsearch -exact [lmap inst $chain {in_channel $zones $inst}] 0]
+    if {$first < 0} {
+        error "scan: chain $k lies wholly in the wrapper channels"
     }
-    if {$end < 0} {
-        error "scan: chain $k holds only synchronizer first stages"
+    if {$first > 0} {
+        set head [lindex $chain $first]
+        set chain [concat [list $head] [lreplace $chain $first $first]]
+        puts "scan: chain $k starts on [$head getName] outside the channels"
+    }
+    set end [expr {[llength $chain] - 1}]
+    while {$end > 0 && ([in_channel $zones [lindex $chain $end]] || [dau_is_first_stage [lindex $chain $end] $domains])} {
+        incr end -1
     }
     if {$end != [llength $chain] - 1} {
         set last [lindex $chain $end]
         set chain [concat [lreplace $chain $end $end] [list $last]]
-        puts "scan: chain $k ends on [$last getName] instead of a synchronizer first stage"
+        puts "scan: chain $k ends on [$last getName], outside the channels and not a synchronizer first stage"
+    }
+
+    if {[dau_is_first_stage [lindex $chain end] $domains]} {
+        error "scan: chain $k has no flop to end on outside the channels"
     }
 
     # Buffer scan_in into the first flop
@@ -177,7 +206,6 @@ foreach net $held {
 }
 
 # Chains that enter or leave a closed wrapper channel get a buffer beyond a stack end
-source $::env(DAU_FLOW)/stack_nets.tcl
 dau_split_stack_nets PLACED scan 0
 
 global_connect

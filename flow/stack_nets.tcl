@@ -331,6 +331,65 @@ proc dau_place_channels {} {
     dau_fill_channels
 }
 
+# Place the read-data registers of the inner SRAMs (u_mem_t0, u_mem_t1) in the two band
+# rows next to their pins. Left to the placer, one sat 300 um from its pin and loaded
+# A_DOUT beyond the SRAM's 64 fF limit.
+proc dau_place_band_registers {} {
+    set block [ord::get_db_block]
+    set zones [dau_stack_zones]
+    lassign [dau_channel_span $zones] left right
+    set row_height [dau_dbu 3.78]
+    set grow [dau_dbu $::env(DAU_MACRO_HALO)]
+    set core_y0 [[$block getCoreArea] yMin]
+    lassign [dict get $zones band] band_low band_high
+    foreach wrapper {u_mem_t0 u_mem_t1} {
+        set macro [$block findInst $wrapper/u_macro]
+
+        # Registers whose data input is an SRAM output pin
+        set registers {}
+        foreach inst [$block getInsts] {
+            if {![string match $wrapper/* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+                continue
+            }
+            set data [$inst findITerm D]
+            if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+                continue
+            }
+            set net [$data getNet]
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $macro && [string match A_DOUT* [[$other getMTerm] getName]]} {
+                    lappend registers [list $inst [dau_pin_x $other]]
+                }
+            }
+        }
+        if {[llength $registers] != 64} {
+            error "stack_nets: $wrapper has [llength $registers] read-data registers, not 64"
+        }
+
+        # Two rows next to the pin edge: under u_mem_t0, over u_mem_t1
+        if {$wrapper eq "u_mem_t0"} {
+            set top [expr {$band_high - $grow}]
+            set y0 [expr {$core_y0 + int(floor(double($top - $core_y0) / $row_height)) * $row_height - $row_height}]
+            set rows [list $y0 [expr {$y0 - $row_height}]]
+        } else {
+            set bottom [expr {$band_low + $grow}]
+            set y0 [expr {$core_y0 + int(ceil(double($bottom - $core_y0) / $row_height)) * $row_height}]
+            set rows [list $y0 [expr {$y0 + $row_height}]]
+        }
+        set rows_of [dict create]
+        set i 0
+        foreach item [lsort -integer -index 1 $registers] {
+            dict lappend rows_of [lindex $rows [expr {$i % 2}]] $item
+            incr i
+        }
+        dict for {y items} $rows_of {
+            dau_pack_row $items $left $right $y
+        }
+        puts [format "stack_nets: %-9s %d read-data registers in the band rows at y = %.2f and %.2f um" \
+            $wrapper [llength $registers] [dau_um [lindex $rows 0]] [dau_um [lindex $rows 1]]]
+    }
+}
+
 # Fill every free site of the channels with fixed filler cells, so that no other cell
 # can be placed or legalized there. A placement blockage would do the same, but the
 # detailed placer then counts the wrappers' fixed cells as outside any row (DPL-0004).

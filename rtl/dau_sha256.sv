@@ -113,7 +113,7 @@ module dau_sha256 (
   logic        last_block;
 
   logic [31:0] a, b, c, d, e, f, g, h;
-  logic [31:0] chain [8];
+  logic [7:0][31:0] chain;
   logic [31:0] schedule [16];
   logic [31:0] word_q;
   logic [31:0] earlier_q;
