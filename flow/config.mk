@@ -68,9 +68,13 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.03
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# Leaves of at most 8 registers for the kit's fanout limit. Left to itself the builder
+# takes buf_16 for every buffer, the balancing chains included; the smaller buffers cut
+# the tree's power by a quarter at the same skew (runs/clock_tree.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+    -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DAU_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(DAU_FLOW)/post_cts.tcl

@@ -81,6 +81,16 @@ for {set pass 0} {$pass < 3 && $lead < 0.45} {incr pass} {
 }
 puts [format "post_cts: SRAM clock pins %.3f ns ahead of the registers" $lead]
 
+# Skew the register branches toward equal slack in and out
+source $::env(DAU_FLOW)/useful_skew.tcl
+for {set pass 1} {$pass <= 2} {incr pass} {
+    if {![dau_useful_skew $pass]} {
+        break
+    }
+    estimate_parasitics -placement
+    report_worst_slack -max
+}
+
 # Repair setup and hold at both corners
 # Cap the setup iterations, because repair cannot close the column-carry loop and would
 # otherwise spend most of an hour on it without gain.

@@ -1,0 +1,246 @@
+# Useful skew between clock branches
+#
+# The tree builder balances every gated branch to one latency. Where the worst path into
+# a branch is short of time and the worst path out of it has time to spare, its clock
+# is moved later by buffers in front of its gate, and in the opposite case earlier, by
+# tapping the balancing chain in front of it further up. Hold is repaired afterwards.
+
+set ::dau_skew_buffer sg13g2_buf_2
+set ::dau_skew_step 0.10
+set ::dau_skew_limit 0.45
+set ::dau_skew_target 0.20
+
+# Registers that a clock net reaches through buffers only, and whether it reaches
+# another clock gate
+proc dau_branch_sinks {net} {
+    set registers {}
+    set gates 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match sg13g2_buf_* [$master getName]]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} {
+                lassign [dau_branch_sinks $out] more more_gates
+                lappend registers {*}$more
+                incr gates $more_gates
+            }
+        } elseif {[string match sg13g2_slgcp* [$master getName]]} {
+            incr gates
+        } elseif {[$master isSequential] && ![$master isBlock]} {
+            lappend registers $inst
+        }
+    }
+    list $registers $gates
+}
+
+# Branches: each clock gate that drives registers only, and each register tree that
+# the tree builder hung below a gate beside its macros and gates (clkbuf_regs_*)
+proc dau_skew_branches {} {
+    set branches {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} {
+            set entry [$inst findITerm CLK]
+            set net [[$inst findITerm GCLK] getNet]
+        } elseif {[string match clkbuf_regs_* [$inst getName]]} {
+            set entry [$inst findITerm A]
+            set net [[$inst findITerm X] getNet]
+        } else {
+            continue
+        }
+        if {$net eq "NULL" || [$entry getNet] eq "NULL"} {
+            continue
+        }
+        lassign [dau_branch_sinks $net] registers gates
+        if {$gates == 0 && [llength $registers] > 0} {
+            lappend branches [list $entry $registers]
+        }
+    }
+    return $branches
+}
+
+# Data and output pins of every register, by instance name, for one pass
+proc dau_register_pins {} {
+    set pins [dict create]
+    foreach name {D SCD Q} {
+        foreach pin [get_pins -hierarchical */$name] {
+            dict lappend pins [string map {\\ {}} [get_full_name [$pin instance]]] $name $pin
+        }
+    }
+    return $pins
+}
+
+# Worst setup slack into and out of a branch's registers, and worst functional hold into them
+proc dau_branch_slacks {registers pins} {
+    set in 1e9
+    set out 1e9
+    set hold 1e9
+    foreach inst $registers {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![dict exists $pins $name]} {
+            error "useful_skew: no timing pins for $name"
+        }
+        foreach {kind pin} [dict get $pins $name] {
+            if {$kind eq "Q"} {
+                set out [expr {min($out, [get_property $pin slack_max])}]
+            } else {
+                set in [expr {min($in, [get_property $pin slack_max])}]
+            }
+            # Hold on the scan path is repaired off the functional paths, so only D counts
+            if {$kind eq "D"} {
+                set hold [expr {min($hold, [get_property $pin slack_min])}]
+            }
+        }
+    }
+    list $in $out $hold
+}
+
+proc dau_iterm_pin {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Delay a branch by buffers in front of its entry pin
+proc dau_delay_branch {entry count} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::dau_skew_buffer]
+    lassign [[$entry getInst] getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+        set net [$entry getNet]
+        set name "skew_[incr ::dau_skew_count]"
+        set buffer [odb::dbInst_create $block $master ${name}_buf]
+        set delayed [odb::dbNet_create $block ${name}_clk]
+        $delayed setSigType CLOCK
+        $entry disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $delayed
+        $entry connect $delayed
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+
+# Advance a branch by moving its entry up the chain of balancing buffers that feeds it.
+# Returns the advance reached, in ns.
+proc dau_advance_branch {entry amount} {
+    set start [get_property [dau_iterm_pin $entry] arrival_max_rise]
+    set wanted [expr {$start - $amount}]
+    set net [$entry getNet]
+    set best $net
+    set best_arrival $start
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match *delaybuf_* [$driver getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        set arrival [get_property [dau_iterm_pin [$driver findITerm A]] arrival_max_rise]
+        if {$arrival < $wanted - 0.05} {
+            break
+        }
+        set best $net
+        set best_arrival $arrival
+    }
+    if {$best eq [$entry getNet]} {
+        return 0.0
+    }
+    set old [$entry getNet]
+    $entry disconnect
+    $entry connect $best
+    dau_remove_dead_buffers $old
+    expr {$start - $best_arrival}
+}
+
+# Remove balancing buffers left without loads, from a net up its chain
+proc dau_remove_dead_buffers {net} {
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match *delaybuf_* [$driver getName]]} {
+            return
+        }
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+# Registers on paths from or to data ports. Their clocks stay as built, because sign-off
+# holds them within 0.5 ns of their mean arrival for the port budgets.
+proc dau_port_registers {} {
+    set control {core_clk ring_clk core_rst_n ring_rst_n test_mode scan_en}
+    set inputs {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name ni $control && ![string match scan_in* $name]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_out* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set registers [dict create]
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+            [get_fanin -to $outputs -startpoints_only -flat]] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        dict set registers [string map {\\ {}} [get_full_name [$pin instance]]] 1
+    }
+    return $registers
+}
+
+# Move each branch toward equal slack in and out, within the hold slack into it
+proc dau_useful_skew {pass} {
+    set moved 0
+    set pins [dau_register_pins]
+    set ports [dau_port_registers]
+    foreach branch [dau_skew_branches] {
+        lassign $branch entry registers
+        set on_port 0
+        foreach inst $registers {
+            if {[dict exists $ports [string map {\\ {}} [$inst getName]]]} {
+                set on_port 1
+            }
+        }
+        if {$on_port} {
+            continue
+        }
+        lassign [dau_branch_slacks $registers $pins] in out hold
+        if {$in > 1e8 || $out > 1e8 || min($in, $out) >= $::dau_skew_target} {
+            continue
+        }
+        set shift [expr {max(-$::dau_skew_limit, min($::dau_skew_limit, ($out - $in) / 2.0))}]
+        set name [[$entry getInst] getName]
+        if {$shift > 0} {
+            set shift [expr {min($shift, $hold + 0.05)}]
+            set count [expr {int(round($shift / $::dau_skew_step))}]
+            if {$count < 1} {
+                continue
+            }
+            dau_delay_branch $entry $count
+            puts [format "useful_skew: pass %d, %-50s %3d registers, in %6.3f out %6.3f hold %6.3f: %d buffers later" \
+                $pass $name [llength $registers] $in $out $hold $count]
+            incr moved
+        } elseif {$shift < -0.05} {
+            set reached [dau_advance_branch $entry [expr {-$shift}]]
+            if {$reached > 0} {
+                puts [format "useful_skew: pass %d, %-50s %3d registers, in %6.3f out %6.3f: %.3f ns earlier" \
+                    $pass $name [llength $registers] $in $out $reached]
+                incr moved
+            }
+        }
+    }
+    return $moved
+}
