@@ -132,35 +132,96 @@ proc in_channel {zones inst} {
     return 0
 }
 
+# Registers on functional port paths. Their clocks stay as built, since sign-off holds
+# every port register within 0.5 ns of the mean, while flow/useful_skew.tcl may move
+# the others' clocks by up to 0.9 ns.
+set functional_ports {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni {core_clk ring_clk core_rst_n ring_rst_n test_mode scan_en} && ![string match scan_in* $name]} {
+        lappend functional_ports $port
+    }
+}
+set outputs {}
+foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+        lappend outputs $port
+    }
+}
+set port_registers [dict create]
+foreach pin [concat [get_fanout -from $functional_ports -endpoints_only -flat] \
+        [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {![get_property $pin is_port]} {
+        dict set port_registers [string map {\\ {}} [get_full_name [$pin instance]]] 1
+    }
+}
+puts "scan: [dict size $port_registers] registers on functional port paths"
+
+# Whether a flop may end a chain: outside the channels, and not a synchronizer's first
+# stage at the chain's end
+proc end_choice {zones inst port_registers} {
+    if {[in_channel $zones $inst]} {
+        return 0
+    }
+    expr {[dict exists $port_registers [string map {\\ {}} [$inst getName]]] ? 2 : 1}
+}
+
+# Index of the best end flop of a list: the port register nearest the list's first flop,
+# else the first flop outside the channels
+proc pick_end {insts zones port_registers domains tail} {
+    lassign [[lindex $insts 0] getLocation] x0 y0
+    set best -1
+    set best_distance 0
+    set fallback -1
+    set i 0
+    foreach inst $insts {
+        if {!$tail || ![dau_is_first_stage $inst $domains]} {
+            set choice [end_choice $zones $inst $port_registers]
+            if {$choice >= 1 && $fallback < 0} {
+                set fallback $i
+            }
+            if {$choice == 2} {
+                lassign [$inst getLocation] x y
+                set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+                if {$best < 0 || $distance < $best_distance} {
+                    set best $i
+                    set best_distance $distance
+                }
+            }
+        }
+        incr i
+    }
+    expr {$best >= 0 ? $best : $fallback}
+}
+
 for {set k 0} {$k < 9} {incr k} {
     set chain [lindex $chains $k]
     if {![llength $chain]} {
         error "scan: chain $k is empty"
     }
 
-    # Start and end the chain in the band, since its first and last flops are timed
-    # against the scan ports
-    set first [lsearch -exact [lmap inst $chain {in_channel $zones $inst}] 0]
+    # Start and end the chain on port registers in the band, since its first and last
+    # flops are timed against the scan ports
+    set first [pick_end $chain $zones $port_registers $domains 0]
     if {$first < 0} {
-        error "scan: chain $k lies wholly in the wrapper channels"
+        error "scan: chain $k has no flop to start on outside the channels"
     }
     if {$first > 0} {
         set head [lindex $chain $first]
         set chain [concat [list $head] [lreplace $chain $first $first]]
-        puts "scan: chain $k starts on [$head getName] outside the channels"
     }
-    set end [expr {[llength $chain] - 1}]
-    while {$end > 0 && ([in_channel $zones [lindex $chain $end]] || [dau_is_first_stage [lindex $chain $end] $domains])} {
-        incr end -1
+    set from_end [pick_end [lreverse [lrange $chain 1 end]] $zones $port_registers $domains 1]
+    if {$from_end < 0} {
+        error "scan: chain $k has no flop to end on outside the channels"
     }
+    set end [expr {[llength $chain] - 1 - $from_end}]
     if {$end != [llength $chain] - 1} {
         set last [lindex $chain $end]
         set chain [concat [lreplace $chain $end $end] [list $last]]
-        puts "scan: chain $k ends on [$last getName], outside the channels and not a synchronizer first stage"
     }
-
-    if {[dau_is_first_stage [lindex $chain end] $domains]} {
-        error "scan: chain $k has no flop to end on outside the channels"
+    foreach {role inst} [list starts [lindex $chain 0] ends [lindex $chain end]] {
+        set kind [expr {[end_choice $zones $inst $port_registers] == 2 ? "a port register" : "no port register"}]
+        puts "scan: chain $k $role on [$inst getName], $kind"
     }
 
     # Buffer scan_in into the first flop

@@ -173,26 +173,19 @@ proc dau_remove_dead_buffers {net} {
     }
 }
 
-# Registers on paths from or to data ports. Their clocks stay as built, because sign-off
-# holds them within 0.5 ns of their mean arrival for the port budgets.
+# Registers on paths from or to ports, scan ports included. Their clocks stay as built,
+# because sign-off holds them within 0.5 ns of their mean arrival for the port budgets.
 proc dau_port_registers {} {
     set control {core_clk ring_clk core_rst_n ring_rst_n test_mode scan_en}
     set inputs {}
     foreach port [all_inputs] {
-        set name [get_full_name $port]
-        if {$name ni $control && ![string match scan_in* $name]} {
+        if {[get_full_name $port] ni $control} {
             lappend inputs $port
-        }
-    }
-    set outputs {}
-    foreach port [all_outputs] {
-        if {![string match scan_out* [get_full_name $port]]} {
-            lappend outputs $port
         }
     }
     set registers [dict create]
     foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
-            [get_fanin -to $outputs -startpoints_only -flat]] {
+            [get_fanin -to [all_outputs] -startpoints_only -flat]] {
         if {[get_property $pin is_port]} {
             continue
         }

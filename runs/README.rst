@@ -167,6 +167,33 @@ committed; later runs name a commit.
      - 0
      - 0 (6)
      - 851,785
+   * - e3-j placed
+     - commit 48d60ee, 34,240 cells
+     - placement (own folder, four threads)
+     - -0.333
+     - -6.85
+     - -0.565
+     - -
+     - -
+     - 750,351
+   * - e3-j tree
+     - commit 9ed5909 (same RTL)
+     - clock tree with useful skew
+     - +0.077 (3)
+     - 0.00 (3)
+     - -0.020 (3)
+     - -
+     - -
+     - 822,482
+   * - e3-j global route
+     - as e3-j tree
+     - global route and antenna repair
+     - +0.140 (3)
+     - 0.00 (3)
+     - -0.168 (3)
+     - 0 (4)
+     - -
+     - 823,360
    * - s3-a
      - 19:55, speed script, 33,865 cells
      - placement (own folder)
@@ -200,7 +227,7 @@ extra iterations.
 (3) ``constraints/dau_func.sdc`` with the built tree, both corners, placement
 parasitics.
 (4) Total overflow in the router's final congestion report, after one
-(e3-h) and four (e3-f) extra iterations.
+(e3-h, e3-j) and four (e3-f) extra iterations.
 
 (5) ``flow/figures.tcl`` on the flow's own extraction (OpenRCX), slow and
 fast corners.
@@ -210,7 +237,8 @@ sign-off (``runs/signoff.rst``).
 corner for hold.
 
 Runs e3-f to e3-h are recorded in ``channels``, and run e3-h's routing, ECO
-stage and sign-off in ``signoff``.
+stage and sign-off in ``signoff``. Run e3-j and the trials of the tree's
+buffers are recorded in ``useful_skew``.
 
 The placed picture (``dau_placed.png``) is run e3-h after placement, and the
 routed picture (``dau_routed.png``) is run e3-h after the ECO stage. The
@@ -231,3 +259,4 @@ Records
    place_speed_script
    channels
    signoff
+   useful_skew

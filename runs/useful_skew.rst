@@ -1,0 +1,102 @@
+Useful skew and a lighter clock tree
+====================================
+
+Cause
+-----
+
+After run e3-h's ECO stage the worst setup paths at the slow corner ran from
+the SHA-256 control registers into the round sum, and from the chaining value
+into the Hash_DRBG's V registers. Sign-off's report for the worst one shows
+the launch clock arriving 0.40 ns after the capture clock, although both
+registers sit under the hash unit's gate::
+
+    3.1487 ^ u_hash/u_sha256/consume$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+    ...
+    9.9916 ^ u_hash/u_sha256/sum_q[30]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+   10.0447 ^ u_hash/u_sha256/sum_q[30]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+   -0.3857   slack (VIOLATED)
+
+The tree builder balances every gated branch to one latency, and the
+registers hung straight on ``hash_clk`` were padded with six ``buf_16`` delay
+buffers to meet the branches behind the hash unit's own gates. Every
+nanosecond of clock path after the branch point also costs 0.1 ns of slack
+under sign-off's 5% derates. At the tree, the worst slack into and out of each
+gated branch (``flow/useful_skew.tcl`` on run e3-h's ``4_cts.odb``) showed
+branches that were short on one side with time to spare on the other::
+
+    u_hash/u_sha256/u_sum_icg      in -0.245  out  0.605
+    u_hash/g_state[4]...u_v_icg    in  0.051  out  0.842
+    clkbuf_regs_3_core_clk         in  0.975  out -0.245
+
+The tree also used ``buf_16`` for every buffer, because the builder picks the
+strongest buffer when it is given no list. In the hashing run, clock buffers
+drew 12.4 of the 24.5 mW in standard cells.
+
+Fix
+---
+
+* ``flow/useful_skew.tcl``, called from ``flow/post_cts.tcl`` before timing
+  repair, moves each register branch (a clock gate that drives only
+  registers, or a register tree below a unit gate) toward equal slack in and
+  out, in two passes. A branch is delayed by ``buf_2`` cells in front of its
+  gate, by at most the hold slack into its data pins plus 50 ps, and advanced
+  by tapping the balancing chain in front of it further up. Branches that
+  hold registers on port paths keep their clocks, because sign-off holds
+  those within 0.5 ns of their mean.
+* ``CTS_ARGS`` gives the builder ``buf_2``, ``buf_4`` and ``buf_8``, with
+  ``buf_16`` at the root and ``buf_4`` at the leaves.
+
+Results
+-------
+
+All at the slow corner after ``flow/post_cts.tcl``, with placement
+parasitics. Tree power is OpenSTA's clock group at the typical corner with
+every gate open, so it shows only the trend.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree buffers
+     - Tree power
+     - Register skew
+     - Mean insertion
+     - Setup after repair
+   * - e3-h (stock buffer choice)
+     - 2,029, 2,010 of them ``buf_16``
+     - 21.5 mW
+     - 1.172 ns
+     - 3.331 ns
+     - -0.221 ns
+   * - trial on e3-h, ``buf_4`` leaves only
+     - 2,058, 1,815 ``buf_16``
+     - 18.9 mW
+     - 1.363 ns
+     - 3.546 ns
+     - -0.241 ns
+   * - trial on e3-h, ``buf_2`` to ``buf_8`` with a ``buf_16`` root
+     - 2,062, 1,025 ``buf_16``
+     - 15.6 mW
+     - 1.286 ns
+     - 3.628 ns
+     - -0.194 ns
+   * - e3-j, as the last trial plus useful skew
+     - see ``runs/clock_tree.rst``
+     -
+     - 1.190 ns
+     - 4.040 ns
+     - +0.070 ns
+
+In run e3-j the first pass delayed 18 branches (the sixteen V banks of the
+Hash_DRBG, the round sum and the message write stage) by one to five buffers
+and advanced three of the array's branches by about 0.24 ns. The second pass
+moved 17 branches again. Setup repair then had only reset recovery paths
+left to mend (96 endpoints, worst -0.502 ns, mended by resizing the reset
+buffers). Hold after the tree was -0.014 ns at ``u_mem_x/u_macro/A_DIN[0]``,
+whose channel has no room for a hold buffer; the ECO stage repairs it.
+
+Not checked here
+----------------
+
+The trials were judged at the tree only. Power from the bench's activity and
+the routed figures come from the full run that follows (``runs/signoff.rst``).
