@@ -192,14 +192,15 @@ unit:
 
 ci: unit bench ci-flow check-floorplan early
 
-# Everything from a clean checkout, then the sign-off command and the project's own checks
+# Everything from a clean checkout, then the sign-off command and the project's own checks.
+# The sign-off run writes its figures to runs/signoff.csv, for commit with its results.
 signoff:
 	rm -rf $(WORK)
 	$(MAKE) model
 	$(MAKE) views
 	$(MAKE) clock-report
 	failed=""; \
-	signoff run signoff/dau.toml || failed="$$failed signoff"; \
+	signoff run signoff/dau.toml --record || failed="$$failed signoff"; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(ECO)/6_final.gds || failed="$$failed check_topmetal2"; \
 	DAU_DB=$(ECO)/6_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || failed="$$failed check_floorplan"; \
 	scripts/run_xcheck.sh || failed="$$failed run_xcheck"; \
