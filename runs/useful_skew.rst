@@ -44,7 +44,9 @@ Fix
   hold registers on port paths keep their clocks, because sign-off holds
   those within 0.5 ns of their mean.
 * ``CTS_ARGS`` gives the builder ``buf_2``, ``buf_4`` and ``buf_8``, with
-  ``buf_16`` at the root and ``buf_4`` at the leaves.
+  ``buf_8`` as the root buffer and ``buf_4`` at the leaves. The root buffer
+  also serves the upper levels of every gated net and the balancing chains,
+  which is why a ``buf_16`` root still left 949 ``buf_16`` in the tree.
 
 Results
 -------
@@ -81,13 +83,20 @@ every gate open, so it shows only the trend.
      - 3.628 ns
      - -0.194 ns
    * - e3-j, as the last trial plus useful skew
-     - see ``runs/clock_tree.rst``
-     -
+     - 2,021, 949 ``buf_16``
+     - 16.6 mW
      - 1.190 ns
      - 4.040 ns
-     - +0.070 ns
+     - +0.063 ns
+   * - trial on e3-j, as e3-j with a ``buf_8`` root
+     - 2,005, none ``buf_16``
+     - 12.0 mW
+     - 1.360 ns
+     - 3.802 ns
+     - +0.136 ns
 
-In run e3-j the first pass delayed 18 branches (the sixteen V banks of the
+Register skew here includes the skew that the step adds on purpose. In run
+e3-j (``buf_16`` root, port branches kept) the first pass delayed 18 branches (the sixteen V banks of the
 Hash_DRBG, the round sum and the message write stage) by one to five buffers
 and advanced three of the array's branches by about 0.24 ns. The second pass
 moved 17 branches again. Setup repair then had only reset recovery paths
