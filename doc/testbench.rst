@@ -54,6 +54,12 @@ word 0 after every core reset and after every exit from test mode, so the
 k-th good ``GET_CHALLENGE`` after a reset returns nonce k. The bench tracks k
 and uses the signature of challenge k from the key file.
 
+``nonces.hex`` holds nonces 0 to 15, and ``trng.hex`` has words for 62
+challenges. For the rest, the bench runs the Hash_DRBG of :doc:`interface`
+itself (SP 800-90A, seedlen 440) on its own SHA-256 and the words of
+``trng.hex``. It checks its first 16 nonces against ``nonces.hex`` when the
+vectors are read and fails at once if one differs.
+
 Timing conventions
 ------------------
 
@@ -93,6 +99,8 @@ Runs
    * - ``hash``
      - 16 ``GET_CHALLENGE`` and 3,072-bit ``LOAD_KEY`` pairs back to back.
        Every nonce must equal ``nonces.hex`` and every key is accepted.
+       After the window, 46 more ``GET_CHALLENGE`` messages use up the TRNG
+       words, and nonces 16 to 61 must equal those of the bench's Hash_DRBG.
      - ``hash_start_ns``, ``hash_end_ns``
    * - ``sessions``
      - Sessions at 1,024, 1,088, 2,048 and 3,008 bits (challenges 0 to 3,
@@ -162,8 +170,16 @@ Runs
        mailbox header and the first ring frame after each reset. Both resets
        at a random point of random traffic, followed by a challenge and a
        key. Each reset, and both, cutting a ring write of ``MOD_LEN`` at 24
-       offsets of one core cycle plus a random fraction. Every reset is held
-       for exactly 60 ns.
+       offsets of one core cycle plus a random fraction. Then, with a grant
+       held and a key accepted, a ring reset alone cuts a ``MOD_LEN`` write,
+       a ``GRANT`` read and a forwarded frame at 0 to 19 ring cycles after
+       the first byte, plus a random fraction. Only a prefix of the right
+       answer may leave before the reset, and nothing of it after. A
+       ``MOD_LEN`` read whose first byte meets the third ring edge after the
+       release must be answered with status 0x00 and show the cut write
+       whole or not at all, and a later write must not be overwritten by it.
+       ``STATUS`` and the grants must be unchanged, and the session ends in
+       a granted ``SIGNATURE``. Every reset is held for exactly 60 ns.
      - none
    * - ``testmode``
      - ``test_mode`` raised with a key accepted, 200 cycles of random
@@ -231,6 +247,8 @@ Where :doc:`interface` leaves room, the bench takes these readings:
   access, because the grants are gone. An access abandoned in test mode is
   not checked.
 - For a refused ring write, the value byte of the answer is not checked.
+- A ring reset also resets the ring controller, so the bench stops sending
+  a frame when ``ring_rst_n`` falls.
 - ``MUL_CYCLES`` must be at least 16m^2/5 cycles (7,372 at 3,072 bits),
   because 5 elements can form at most 5 digit products a cycle.
 - The 19 multiplies of a verification are equally long and run one after
@@ -253,4 +271,6 @@ the same core cycle as the end of a verification or a ``FAIL_COUNT`` write
 at the same cycle as a counted failure, because neither can be placed from
 the ports to the cycle. The scan chains are exercised by the scan shift
 simulation, not by this bench, and the test pins of the clock gates only
-act on what those chains shift.
+act on what those chains shift. Whether every clock gate passes the clock
+while ``test_mode`` and ``scan_en`` are high is not seen at the ports, and
+the bench binds nothing inside ``dut``, so only that simulation checks it.
