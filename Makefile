@@ -139,7 +139,7 @@ ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/dau/eco
 
 eco: $(ECO)/6_final.gds
 
-$(ECO)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/stack_nets.tcl $(SRAM_LIBS)
+$(ECO)/6_final.gds: $(RESULTS)/6_final.gds flow/eco.tcl flow/useful_skew.tcl flow/stack_nets.tcl $(SRAM_LIBS)
 	@mkdir -p $(ECO) $(ECO_REPORTS) $(WORK)/logs/ihp-sg13g2/dau/eco
 	signoff run signoff/dau.toml --only parasitics -D final=$(RESULTS) --out $(WORK)/signoff-routed
 	DAU_SIGNOFF_SPEF=$(WORK)/signoff-routed/parasitics \

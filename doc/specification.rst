@@ -372,7 +372,10 @@ Full scan uses eight chains on ``core_clk`` (``scan_in[7:0]``,
 ``scan_out[7:0]``) and one on ``ring_clk`` (``scan_in[8]``, ``scan_out[8]``),
 so no chain crosses a clock domain. The scan ports are declared in the RTL.
 The reset synchronizers are the only flops left out of the chains, and no
-chain ends on the first stage of a synchronizer.
+chain ends on the first stage of a synchronizer. Each chain starts and ends on
+a register that also lies on a functional port path, outside the SRAM wrapper
+channels, so that the scan ports are timed against registers whose clocks
+keep the tree's balanced arrival.
 
 Clock gating and power
 ----------------------
@@ -400,6 +403,14 @@ first APB access after idle would take four added cycles.
 Register banks are gated separately. The SHA-256 message schedule is a
 16-word register file written in place, one word a round, rather than a
 shift register.
+
+The tree builder balances every gated branch to one latency. After the tree
+is built, a branch whose incoming paths are short of time and whose outgoing
+paths have time to spare gets its clock later by buffers in front of its
+gate, within its hold slack, and the opposite case gets it earlier from
+further up the balancing chain. Branches that hold a port register keep the
+balanced arrival. The Hash_DRBG's V banks and the round sum are delayed in
+this way by four to nine buffers each.
 
 .. list-table::
    :header-rows: 1

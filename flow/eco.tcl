@@ -129,8 +129,77 @@ foreach net [$block getNets] {
 }
 puts "eco: $clones clock buffers added beside drivers over the fanout limit"
 
+# Give each scan input in the band that hangs on a channel net a delay cell of its own.
+# The channel nets stay dont_touch, so hold repair cannot buffer them, and a link from a
+# channel register into a delayed V bank missed hold by 0.09 ns (run e3-k).
+set hold_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set zones [dau_stack_zones]
+set links 0
+foreach net [$block getNets] {
+    if {![$net isDoNotTouch]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "SCD" || [dau_pin_zone $zones $iterm] ne "outside"} {
+            continue
+        }
+        incr links
+        set delay [odb::dbInst_create $block $hold_master "scan_link_hold_$links"]
+        set held [odb::dbNet_create $block "scan_link_held_$links"]
+        $net setDoNotTouch 0
+        $iterm disconnect
+        [$delay findITerm A] connect $net
+        [$delay findITerm X] connect $held
+        $iterm connect $held
+        $net setDoNotTouch 1
+        $delay setLocation {*}[[$iterm getInst] getLocation]
+        $delay setPlacementStatus PLACED
+    }
+}
+puts "eco: $links scan inputs on channel nets given a delay cell"
+
+# Skew the register branches again, now on sign-off's parasitics (flow/useful_skew.tcl)
+source $::env(DAU_FLOW)/useful_skew.tcl
+for {set pass 1} {$pass <= 2} {incr pass} {
+    if {![dau_useful_skew $pass]} {
+        break
+    }
+    report_slack "skew pass $pass,"
+}
+
+# Repair with 0.15 ns of setup margin: with 0.05, the rerouting that follows left one
+# path 0.01 ns short at sign-off (run e3-k)
 repair_design -verbose
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
+repair_timing -setup -hold -setup_margin 0.15 -hold_margin 0.05 -verbose
+
+# Size up the small buffers that repair put on long nets
+# Nets made here have no extracted parasitics, so repair sees no wire on them. A buf_1
+# that design repair put on the ping-pong pair's shared A_DIN[18] drove 530 um of wire,
+# with 1.6 ns of slew at the SRAM pins (run e3-k).
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set sized 0
+foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] || ![regexp {^sg13g2_buf_[12]$} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > [dau_dbu 150]} {
+        $inst swapMaster $strong
+        incr sized
+    }
+}
+puts "eco: $sized new buffers on nets over 150 um sized up to buf_8"
 detailed_placement
 check_placement
 

@@ -110,7 +110,11 @@ proc dau_delay_branch {entry count} {
     lassign [[$entry getInst] getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
         set net [$entry getNet]
+        # Names left free by an earlier run of this step on the same design
         set name "skew_[incr ::dau_skew_count]"
+        while {[$block findInst ${name}_buf] ne "NULL" || [$block findNet ${name}_clk] ne "NULL"} {
+            set name "skew_[incr ::dau_skew_count]"
+        }
         set buffer [odb::dbInst_create $block $master ${name}_buf]
         set delayed [odb::dbNet_create $block ${name}_clk]
         $delayed setSigType CLOCK

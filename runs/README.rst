@@ -194,6 +194,69 @@ committed; later runs name a commit.
      - 0 (4)
      - -
      - 823,360
+   * - e3-k placed
+     - commit 5cf410e, 34,240 cells, ``make signoff`` from a clean checkout
+     - placement
+     - -0.321
+     - -7.33
+     - -0.568
+     - -
+     - -
+     - 750,341
+   * - e3-k tree
+     - as e3-k
+     - clock tree with useful skew, ``buf_8`` root
+     - +0.088 (3)
+     - 0.00 (3)
+     - -0.043 (3)
+     - -
+     - -
+     - 802,834
+   * - e3-k global route
+     - as e3-k
+     - global route and antenna repair
+     - +0.095 (3)
+     - 0.00 (3)
+     - -0.043 (3)
+     - 0 (4)
+     - -
+     - 803,525
+   * - e3-k routed
+     - as e3-k
+     - detailed route, antenna rounds, fill and GDS
+     - -0.003 (5), -0.291 (8)
+     - 0.00 (5), -5.57 (8)
+     - -0.132 (5), -0.106 (8)
+     - 0
+     - 0 (6)
+     - 803,748
+   * - e3-k ECO
+     - as e3-k
+     - ECO stage, views, full sign-off
+     - +0.179 (5), -0.185 (7)
+     - 0.00 (5), -1.91 (7)
+     - -0.090 (5), -0.094 (7)
+     - 0
+     - 0 (6)
+     - 806,207
+   * - e3-k ECO 2
+     - as e3-k, ECO with useful skew (trial)
+     - ECO stage on e3-k's routed design, sign-off slack
+     - +0.226 (5), -0.014 (7)
+     - 0.00 (5), -0.01 (7)
+     - -0.321 (5), -0.315 (7)
+     - 0
+     - 0 (6)
+     - 806,797
+   * - e3-k ECO 3
+     - as ECO 2, scan-link delay cells and buffer sizing (trial)
+     - ECO stage on e3-k's routed design, sign-off slack
+     - -0.010 (7)
+     - -0.01 (7)
+     - >= 0 (7)
+     - 0
+     - 0 (6)
+     - -
    * - s3-a
      - 19:55, speed script, 33,865 cells
      - placement (own folder)
@@ -235,10 +298,13 @@ fast corners.
 sign-off (``runs/signoff.rst``).
 (7) ``signoff run`` with its own extraction, slow corner for setup, every
 corner for hold.
+(8) ``flow/eco.tcl`` on sign-off's parasitics of the routed design, before
+repair.
 
 Runs e3-f to e3-h are recorded in ``channels``, and run e3-h's routing, ECO
 stage and sign-off in ``signoff``. Run e3-j and the trials of the tree's
-buffers are recorded in ``useful_skew``.
+buffers are recorded in ``useful_skew``, and run e3-k in
+``signoff_clean``.
 
 The placed picture (``dau_placed.png``) is run e3-h after placement, and the
 routed picture (``dau_routed.png``) is run e3-h after the ECO stage. The
@@ -260,3 +326,4 @@ Records
    channels
    signoff
    useful_skew
+   signoff_clean

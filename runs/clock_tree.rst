@@ -95,3 +95,35 @@ The remaining misses end on ``u_mont/u_acc/sum``. Their launch registers in
 the elements are clocked about 0.5 ns after the accumulator's capture
 registers, because both sit behind two levels of gating on branches that the
 builder balances only coarsely.
+
+Run e3-k
+--------
+
+The tree of run e3-k (``make signoff`` from a clean checkout) was built with
+``buf_2`` to ``buf_8``, a ``buf_8`` root and ``buf_4`` leaves, and then moved
+by the useful-skew step (``runs/useful_skew.rst``). Figures from
+``make clock-report`` on its ``4_cts.odb``, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core register insertion (min, mean, max)
+     - 3.453, 3.802, 4.813 ns
+   * - Core register skew, the useful skew included
+     - 1.360 ns over 5,382 registers
+   * - Ring register insertion (min, mean, max)
+     - 0.991, 1.030, 1.044 ns
+   * - SRAM clock pins
+     - 3.043 to 3.399 ns, 0.543 ns ahead of the register mean
+   * - Hold buffers on SRAM inputs
+     - 20
+   * - Tree buffers
+     - 2,005 (none ``buf_16``), 148 of them for balancing, and 101 ``buf_2``
+       added by the useful-skew step
+
+``u_mem_t0`` and ``u_mem_t1`` get their clock about 0.75 ns ahead of the
+register mean, the outer SRAMs 0.40 to 0.47 ns. Sign-off's ``clocks`` check
+on the final layout passed every item at every corner, including port skew
+(run e3-k, ``runs/signoff_clean.rst``).

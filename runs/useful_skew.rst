@@ -85,8 +85,8 @@ every gate open, so it shows only the trend.
    * - e3-j, as the last trial plus useful skew
      - 2,021, 949 ``buf_16``
      - 16.6 mW
-     - 1.190 ns
-     - 4.040 ns
+     - 1.142 ns
+     - 4.066 ns
      - +0.063 ns
    * - trial on e3-j, as e3-j with a ``buf_8`` root
      - 2,005, none ``buf_16``
@@ -96,13 +96,21 @@ every gate open, so it shows only the trend.
      - +0.136 ns
 
 Register skew here includes the skew that the step adds on purpose. In run
-e3-j (``buf_16`` root, port branches kept) the first pass delayed 18 branches (the sixteen V banks of the
-Hash_DRBG, the round sum and the message write stage) by one to five buffers
-and advanced three of the array's branches by about 0.24 ns. The second pass
-moved 17 branches again. Setup repair then had only reset recovery paths
-left to mend (96 endpoints, worst -0.502 ns, mended by resizing the reset
-buffers). Hold after the tree was -0.014 ns at ``u_mem_x/u_macro/A_DIN[0]``,
-whose channel has no room for a hold buffer; the ECO stage repairs it.
+e3-k (``make signoff`` from a clean checkout, ``buf_8`` root) the first pass
+delayed 19 branches and advanced 6, and the second pass moved 18 again::
+
+    useful_skew: pass 1, u_hash/u_sha256/u_sum_icg/u_cell   32 registers, in -0.694 out  1.005 hold  0.261: 3 buffers later
+    useful_skew: pass 1, u_hash/u_sha256/u_a_half_icg/u_cell  128 registers, in  0.189 out -0.206: 0.185 ns earlier
+    worst slack max -0.24
+
+In all, the sixteen V banks of the Hash_DRBG got four to nine ``buf_2`` in
+front of their gates (most of them six), the round sum five, the message
+write stage four, and three small branches one to three; 101 buffers. Six
+branches were advanced by 0.12 to 0.34 ns. Setup repair then found 8 endpoints short
+(worst -0.241 ns, ``u_hash/u_sha256/sum_q[31]``) and mended them with three
+buffers, one resize and three pin swaps. Hold repair added 268 buffers.
+The tree stage ended at +0.136 ns setup and -0.000 ns
+hold on the flow SDC.
 
 Not checked here
 ----------------
