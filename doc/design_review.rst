@@ -154,8 +154,8 @@ results measured so far follow the table. P7 and P8 were found by the runs.
        channel is filled with fixed filler cells, and every net that leaves a
        channel is split by a buffer beyond the nearer stack end
        (``flow/stack_nets.tcl``). The memory latency is unchanged.
-     - Global route of runs e3-f and e3-h: no overflow after one to four
-       extra iterations (``runs/channels.rst``). Earlier attempts in
+     - Global route of runs e3-f, e3-h and e3-k: no overflow after one to
+       four extra iterations (``runs/channels.rst``). Earlier attempts in
        ``runs/global_route.rst`` and ``runs/grt_columns.rst``.
    * - P8
      - minor
@@ -183,12 +183,12 @@ Results so far
        elements with the speed script after placement.
      - bench ``workload``, ``runs/place_speed_script.rst``
    * - R2
-     - Band density 55.7% at placement (run e3-a). Global routing of run
-       e3-h ends with no overflow (see P7).
+     - Band density 55.7% at placement (run e3-a). Global routing of runs
+       e3-h and e3-k ends with no overflow (see P7).
      - ``runs/place_first.rst``, ``runs/channels.rst``
    * - R3, P2, P3
      - ``testmode`` passes. The scan shift simulation on the final netlist
-       of run e3-h (after the ECO stage) flushes all nine chains and sees no
+       of run e3-k (after the ECO stage) flushes all nine chains and sees no
        enable, ``tapb_psel`` or ``tapb_penable`` rise after a grant state is
        shifted in.
      - bench ``testmode``, ``scripts/run_scan_sim.sh``
@@ -212,11 +212,11 @@ Results so far
      - bench ``sessions`` and ``workload``, ``tests/unit/mont/run.sh``
    * - R8
      - 41,374 logic cells at four elements (3,914 per element), so
-       ``ELEMENTS`` is 3. The synthesis of run e3-h counts 34,294.
+       ``ELEMENTS`` is 3. The synthesis of run e3-k counts 34,240.
      - ``runs/synth_first.rst``
    * - R9
-     - Die 1,729.44 x 1,152.90 um (1.5001:1), core utilization 53.16%
-       (run e3-h).
+     - Die 1,729.44 x 1,152.90 um (1.5001:1), core utilization 53.11% at
+       synthesis (run e3-k).
      - ``scripts/check_floorplan.tcl``
    * - P1
      - A ``MOD_LEN`` write after ``LOAD_KEY`` leaves the session's length

@@ -93,7 +93,10 @@ synchronizers. Your chip-level timing needs no relation between the two
 clocks.
 
 Both clocks enter on the south edge. The block builds its own clock tree
-from the pins.
+from the pins. Inside the block some gated register banks are clocked up to
+about 0.9 ns later or 0.35 ns earlier than the tree's balanced arrival, to
+share slack between pipeline stages. Registers on port paths keep the
+balanced arrival, and the port budgets count from their mean.
 
 Resets
 ------
@@ -180,9 +183,9 @@ Their fast corner is characterized at -55 C rather than -40 C.
 Sign-off status
 ---------------
 
-The figures for this table come from the records in ``runs/`` and the summary
-in the README, and this page will not repeat them. Until a full
-``make signoff`` run has passed, treat the block as not signed off.
+The block is not signed off: hashing power is above the specification's
+share of full load. The figures are in the README and the records in
+``runs/``, and this page does not repeat them.
 
 .. list-table::
    :header-rows: 1
@@ -191,26 +194,29 @@ in the README, and this page will not repeat them. Until a full
      - Status
      - Source
    * - testbench on RTL and netlists, coverage, mutants
-     - not yet recorded
-     - ``runs/``
-   * - equivalence, clock-domain crossings
-     - not yet recorded
-     - ``runs/``
+     - passes, three mutants survive
+     - ``runs/signoff_clean.rst``
+   * - equivalence, clock-domain crossings, RTL against the final netlist
+     - passes
+     - ``runs/signoff_clean.rst``
    * - setup and hold, ``func`` and ``shift``, slow and fast corners
-     - not yet recorded
-     - ``runs/``
-   * - port budgets, slew, capacitance, fanout
-     - not yet recorded
-     - ``runs/``
+     - see the README
+     - ``runs/signoff_clean.rst``
+   * - port budgets, port skew, slew, capacitance, fanout
+     - see the README
+     - ``runs/signoff_clean.rst``
    * - placement, routing, antennas, power grid, IR drop
-     - not yet recorded
-     - ``runs/``
+     - see the README
+     - ``runs/signoff_clean.rst``
    * - DRC and LVS
-     - not yet recorded
-     - ``runs/``
-   * - power ratios and gated flops
-     - not yet recorded
-     - ``runs/``
+     - passes
+     - ``runs/signoff_clean.rst``
+   * - idle power and gated flops
+     - passes
+     - ``runs/signoff_clean.rst``
+   * - hashing power
+     - misses 40% of full load
+     - ``runs/signoff_clean.rst``
    * - scan shift simulation, four-state reset simulation
-     - not yet recorded
-     - ``runs/``
+     - passes
+     - ``runs/signoff_clean.rst``

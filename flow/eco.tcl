@@ -243,12 +243,17 @@ if {$crossing} {
 dau_hold_channel_nets 0
 global_route -end_incremental
 
-# Route the touched nets, then mend antennas once
+# Route the touched nets, then mend antennas in up to three rounds
+# One round left a scan input net at a ratio of 347 against 200 (run e3-k).
 set_thread_count 8
 detailed_route -output_drc $eco/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-if {[check_antennas]} {
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    puts "eco: antenna round $round"
     repair_antennas
     detailed_route -output_drc $eco/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+if {[check_antennas]} {
+    error "eco: antenna violations left after three rounds"
 }
 
 # Fill the gaps again and connect the supplies of new cells

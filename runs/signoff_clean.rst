@@ -75,3 +75,91 @@ on sign-off's parasitics, before repair. (4) ``signoff run``.
 The flow's extraction and sign-off's differ by 0.36 ns of setup on the same
 database, because sign-off's rules read about 12% more capacitance at the
 slow corner.
+
+Sign-off of run e3-k
+--------------------
+
+``signoff run signoff/dau.toml --record`` (part of ``make signoff``) gave::
+
+    SIGNOFF FAIL dau (not signed off): 25 passed; failed: clocks; open: slack, electrical;
+    not applicable: lock, frozen, rebuilt, levels, faults, record
+
+* ``rtl`` passed (7 of 7 items, 859 s): the packed chaining value keeps its
+  registers' names in both netlists.
+* ``clocks`` passed every item, port skew included, and failed only on its
+  pending row, which was still in the list. The row has been removed.
+* ``slack``: setup -0.185 ns at the slow corner (29 of 11,420 endpoints,
+  TNS -1.91 ns) from the chaining value into the Hash_DRBG's V registers::
+
+      fail setup/func/slow_1p08V_125C: -0.18461 ns (at least 0),
+      u_hash/u_sha256/digest_word[7]$_DFF_P_/Q to u_hash/g_state[6].g_whole.v_high[4]$_DFF_P_/D
+
+  Hold -0.094 ns at the fast corner on one scan link from a wrapper channel
+  (``u_mem_x/rdata[15]`` into ``u_hash/g_state[2].g_whole.v_high[7]/SCD``),
+  whose net is held dont_touch, so that hold repair could not reach it.
+* ``electrical``: slew of 1.606 ns against 0.595 at ``A_DIN[18]`` of
+  ``u_mem_t0`` and ``u_mem_t1``. The ECO stage's design repair had put a
+  ``buf_1`` on that shared net, which ran 530 um across the band; nets made by
+  the ECO stage have no extracted parasitics in its session, so the repair saw
+  no wire. The capacitance at ``A_DOUT`` now passes, with the read-data
+  registers next to the pins.
+* ``drc`` passed in 4,738 s; ``lvs``, ``antenna``, ``ir``, ``power`` (57.15 mW
+  in all for the workload), ``gatesim``, ``equiv``, ``crossings``, ``mutants``
+  and ``coverage`` passed.
+
+Own scripts of run e3-k: ``check_topmetal2`` 0 shapes, ``check_floorplan``
+51 passed, ``run_xcheck`` 0 unknown outputs, ``run_scan_sim`` 9 chains and 0
+enable rises, ``flop_gating`` 99.43%. The power-ratio script was stopped
+during its hashing run by a kill aimed at another sign-off run, whose pattern
+also matched ``make``'s command line, so ``make signoff`` did not print its
+closing line. The hashing
+run itself went on to the end, and ``scripts/power_ratio.py --reuse`` read
+the three runs: idle 4.40% (1.852 of 42.114 mW) and hashing 46.43% (19.553
+of 42.114 mW), against 5.90% and 46.93% in run e3-h.
+
+ECO stage, second version
+-------------------------
+
+Each trial below ran ``flow/eco.tcl`` with the Makefile's settings on run
+e3-k's routed database and sign-off's parasitics of it, followed by the
+flow's finishing step, and was judged by ``signoff run --only
+slack,electrical`` (and ``clocks``) on the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Setup (ns)
+     - Hold (ns)
+     - Electrical
+   * - e3-k ECO
+     - as in ``make signoff``
+     - -0.185
+     - -0.094
+     - 1.6 ns slew at ``A_DIN[18]``
+   * - ECO 2
+     - useful skew on sign-off's parasitics
+     - -0.014
+     - -0.315
+     - as before
+   * - ECO 3
+     - and a delay cell on each band scan input on a channel net (6), and
+       new ``buf_1`` and ``buf_2`` on nets over 150 um sized up to ``buf_8``
+       (14)
+     - -0.010
+     - passes
+     - passes
+   * - ECO 4
+     - and 0.15 ns setup margin in repair instead of 0.05
+     - +0.005
+     - +0.012
+     - passes
+
+In the ECO session the step's own report after each skew pass read about
+-6.2 ns (TNS -2,031 ns), while the timing repair that followed found only 23
+(ECO 2) violating endpoints, so that report is not a measure there; the
+sign-off check is. In ECO 4's full sign-off run, ``antenna`` then failed on one
+net (``scan_in_buffer_4/A``, ratio 347.46 against 200 on Metal3): the stage
+had mended antennas once after routing, which left that net. ``flow/eco.tcl``
+now repairs antennas in up to three rounds and stops if any is left.

@@ -10,18 +10,29 @@ and cross-trigger gates per domain, and filters the debug APB bus that
 passes through it. The core clock is 137 MHz (7.30 ns) and the register
 ring runs at 50 MHz, asynchronous to it.
 
-![Routed block after the ECO stage (run e3-h)](runs/dau_routed.png)
+![Routed block after the ECO stage (run e3-k)](runs/dau_routed.png)
 
-**Status: not signed off.** Run e3-h, on the RTL of commit `b8501bf` (which
-this commit still holds), was taken through detailed routing, the ECO stage
-and GDS, and `signoff run signoff/dau.toml --record` was run on it in full
-(`runs/signoff.rst`, `runs/signoff.csv`). Its verdict was SIGNOFF FAIL: 25 checks passed, `rtl` failed, and `slack`,
-`clocks` and `electrical` stayed open on the pending list. The `rtl` row was
-added to `signoff/pending` after that run had started, so the run counted
-the check as a failure; the run was not repeated. `make signoff` from a
-clean checkout has not yet been run end to end: run e3-h's stages were run
-one by one, and its routed database was repaired once by script
-(`runs/signoff.rst`).
+**Status: not signed off.** Hashing power is 46.4% of full load against the
+specification's 40% (`scripts/power_ratio.py`, run e3-k), and the final
+database's full sign-off run is recorded below.
+
+`make signoff` ran from a clean checkout of commit `5cf410e` (run e3-k,
+`runs/signoff_clean.rst`) through synthesis, placement, the clock tree,
+routing, the ECO stage, the hand-off views, `signoff run signoff/dau.toml
+--record` and five of the project's six scripts. Its sign-off verdict was
+SIGNOFF FAIL: 25 checks passed, `slack` and `electrical` stayed open on the
+pending list (setup -0.185 ns, hold -0.094 ns, 1.6 ns of slew at two SRAM
+inputs), and `clocks` failed only because its pending row had been left in
+place after the port skew was fixed. The power-ratio script of that run was
+stopped in its hashing run by a kill aimed at another run; the hashing run
+went on to the end, and the three power runs were read with
+`scripts/power_ratio.py --reuse`.
+
+The ECO stage was then improved (useful skew on sign-off's parasitics, delay
+cells on scan links out of the wrapper channels, sized-up buffers on long
+nets, three antenna rounds) and rerun on run e3-k's routed database, as
+`make eco` does. FINAL_SIGNOFF_SENTENCE
+
 Every miss stands in `signoff/pending` with its figure. The block is one flat
 level, so flat timing across a hierarchy does not apply.
 
@@ -29,46 +40,55 @@ level, so flat timing across a hierarchy does not apply.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner (func), signed off | 7.30 ns, setup slack >= 0 | -0.386 ns, 99 of 11,420 endpoints, TNS -15.54 ns (sign-off's extraction); -0.214 ns on the flow's | e3-h after the ECO stage, `runs/signoff.rst` |
-| Hold, every corner and mode | >= 0 | passes | e3-h, sign-off |
-| Core clock, placed (trial netlist) | WNS >= -0.37 ns | -0.334 ns, TNS -6.50 ns | e3-h, `runs/channels.rst` |
+| Core clock at the slow corner (func), signed off | 7.30 ns, setup slack >= 0 | FINAL_SETUP | e3-k with the new ECO stage, sign-off `slack` |
+| Hold, every corner and mode | >= 0 | FINAL_HOLD | e3-k with the new ECO stage, sign-off `slack` |
+| Core clock, placed | WNS >= -0.37 ns | -0.321 ns, TNS -7.33 ns | e3-k, `flow/figures.tcl` |
 | 3,072-bit multiply x elements | <= 38,800 | 12,405 x 3 = 37,215 | bench `workload` |
 | Processing elements | 3 to 6 | 3 | bench `workload` |
-| Logic cells | about 29,000 planned, 58,000 ceiling | 34,294 | synthesis of e3-h |
-| Die aspect ratio | 1.5:1 | 1,729.44 x 1,152.90 um (1.5001:1) | `scripts/check_floorplan.tcl`, e3-h |
-| Core utilization | 53% | 53.16% | `scripts/check_floorplan.tcl`, e3-h |
-| Routing | Metal1 to Metal5, no overflow | global route 0 overflow; detailed route 0 violations; sign-off routing, antenna and LVS pass | e3-h |
-| DRC (kit deck) | clean | passes (sign-off notes that it does not check density) | e3-h, sign-off `drc` |
+| Logic cells | about 29,000 planned, 58,000 ceiling | 34,240 | synthesis of e3-k |
+| Die aspect ratio | 1.5:1 | 1,729.44 x 1,152.90 um (1.5001:1) | `scripts/check_floorplan.tcl`, e3-k |
+| Core utilization | 53% | 53.11% at synthesis, 53.25% placed without repair buffers | `flow/outline.tcl`, `scripts/check_floorplan.tcl`, e3-k |
+| Routing | Metal1 to Metal5, no overflow | global route 0 overflow; detailed route 0 violations; sign-off routing and LVS pass | e3-k |
+| DRC (kit deck) | clean | FINAL_DRC | sign-off `drc` |
+| Antennas | kit rule | FINAL_ANTENNA | sign-off `antenna` |
+| Slew, capacitance, fanout | Liberty and SDC limits | FINAL_ELECTRICAL | sign-off `electrical` |
+| Port skew at port registers | 0.5 ns of the mean | passes at every corner | e3-k, sign-off `clocks` |
 | Lock time, `LOCK` message and ring | <= 3 cycles | 1 core cycle, 2 ring cycles | bench `locks` |
 | Lock time, `test_mode` and core reset | at once | 0 cycles | bench `locks` |
 | APB filter latency | <= 3 added cycles | 3, also from idle | bench `apb`, `idle` |
 | Flops behind clock gates | >= 92% | 99.43% | `scripts/flop_gating.sh`, final netlist |
-| Idle power / full load | <= 14% | 5.90% (3.08 of 52.21 mW, standard cells) | `scripts/power_ratio.py`, e3-h |
-| Hashing power / full load | <= 40% | 46.93% (24.50 of 52.21 mW), a miss | `scripts/power_ratio.py`, e3-h |
+| Idle power / full load | <= 14% | 4.40% (1.85 of 42.11 mW, standard cells) | `scripts/power_ratio.py`, e3-k |
+| Hashing power / full load | <= 40% | 46.43% (19.55 of 42.11 mW), a miss | `scripts/power_ratio.py`, e3-k |
 | Static IR drop per rail | <= 3% | passes | sign-off `ir` |
-| No TopMetal2 shape | 0 | 0 shapes | `scripts/check_topmetal2.py`, e3-h GDS |
-| Scan chains | 8 core + 1 ring, shift clean | 9 chains flushed, no enable rise on exit | `scripts/run_scan_sim.sh`, final netlist of e3-h |
+| No TopMetal2 shape | 0 | 0 shapes | `scripts/check_topmetal2.py`, final GDS |
+| Scan chains | 8 core + 1 ring, shift clean | 9 chains flushed, no enable rise on exit | `scripts/run_scan_sim.sh`, final netlist |
 | Control outputs known after reset | no X | 0 unknown | `scripts/run_xcheck.sh` |
 | Bench coverage | 90% lines and branches | 100% lines, 100% branches after the listed exclusions | sign-off `coverage` |
 | Mutants caught | 85% of the draw, 70% of control | 27 of 30 (90%), 20 of 20 control | sign-off `mutants` |
 
-What is open, each in `signoff/pending`: setup at the slow corner in the
-SHA-256 round sum and the Hash_DRBG's V update; one SRAM output load 1.2 fF
-over its limit; the port skew of a scan chain's first register, which sits in
-a wrapper channel; the `rtl` check, which pairs 32 registers of the chaining
-value by the wrong names; and hashing power against full load.
+What is open: hashing power against full load (`power_ratio` in
+`signoff/pending`). Of the 19.55 mW while hashing, 7.78 mW is in clock buffers
+and 7.70 mW in flip-flops, because the SHA-256 pipeline and working variables
+are clocked in every cycle of a hash. A smaller clock tree (run e3-k) lowered
+both runs alike and left the ratio at 46.4%, so closing it needs RTL work on
+the hash unit's registers and gating. Mutants 6,
+14 and 27 survive: 6 and 27 cannot be seen at the ports, and 14 only from
+inside the design (`doc/testbench.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at commit `b8501bf` (files in `rtl/`, listed in
-`design.json`). Any later change to it needs a reason from a report, a review
-or a failing test. The outline from the frozen netlist (run e3-h):
+The RTL is frozen at commit `48d60ee` (files in `rtl/`, listed in
+`design.json`). The change from the first freeze (`b8501bf`) turns the
+SHA-256 chaining value into a packed array, so that synthesis keeps its
+registers' names for the `rtl` check; the logic is the same. Any later change
+to the RTL needs a reason from a report, a review or a failing test. The
+outline did not move (run e3-k):
 
 | Item | Value |
 |---|---|
 | Die | 1,729.44 x 1,152.90 um, 1,993,871 um2 (1.5001:1) |
 | Core | 1,689.12 x 1,107.54 um, inset 20.16 um (x) and 22.68 um (y) |
-| Core utilization with scan flops | 53.16% |
+| Core utilization with scan flops | 53.11% |
 
 ## Building
 
@@ -82,9 +102,9 @@ reader, Verilator, Icarus Verilog, KLayout with its Python module
 | `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the flow through global placement with its constraint, macro and supply checks, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make model` | the reference model's self-checks and the generated vectors in `tests/cases/` |
 | `make place`, `make cts`, `make route`, `make final` | the flow by stage, each from the saved database of the stage before |
-| `make eco` | the scripted ECO on the routed database: sign-off's own parasitics, clock-buffer splits, design and timing repair, incremental routing |
+| `make eco` | the scripted ECO on the routed database: sign-off's own parasitics, clock-buffer splits, delay cells on scan links out of the wrapper channels, useful skew, design and timing repair, incremental routing with up to three antenna rounds |
 | `make views` | GDS, abstract LEF, Liberty at the slow and fast corners, final netlist, SPEF and SDC in `build/views/` |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/dau.toml` and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/dau.toml --record` and the project's own checks |
 
 Unit benches run with `tests/unit/*/run.sh`. The block is one flat level,
 so flat timing across a hierarchy does not apply.
