@@ -257,6 +257,24 @@ committed; later runs name a commit.
      - 0
      - 0 (6)
      - -
+   * - e3-k ECO 4
+     - as ECO 3, 0.15 ns setup margin (trial)
+     - ECO stage on e3-k's routed design, full sign-off stopped after ``antenna`` failed
+     - +0.005 (7)
+     - 0.00 (7)
+     - +0.012 (7)
+     - 0
+     - 0 (6)
+     - -
+   * - e3-k final
+     - as ECO 4, up to three antenna rounds (commit 07c4ed1)
+     - ECO stage on e3-k's routed design, GDS, full sign-off
+     - +0.005 (7)
+     - 0.00 (7)
+     - +0.012 (7)
+     - 0
+     - 0 (6)
+     - 807,149
    * - s3-a
      - 19:55, speed script, 33,865 cells
      - placement (own folder)

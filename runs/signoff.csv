@@ -14,17 +14,17 @@ dau,bench_mul3072_cycles,12405
 dau,bench_verify3072_cycles,235978
 dau,bench_workload_end_ns,1.74675e+06
 dau,bench_workload_start_ns,24119
-dau,cell_area_um2,851785
+dau,cell_area_um2,807149
 dau,core_area_um2,1.87077e+06
 dau,die_area_um2,1.99387e+06
 dau,excepted_endpoints,192
 dau,exceptions,20
-dau,hold_slack_ns,0.033595
+dau,hold_slack_ns,0.011703
 dau,max_delays_ns,67.3
 dau,mul3072_cycles_times_elements,37215
 dau,period_ns,7.3
-dau,power_mw,67.2873
-dau,setup_slack_ns,-0.385717
-dau,synth_cells,38426
+dau,power_mw,57.1145
+dau,setup_slack_ns,0.005276
+dau,synth_cells,38356
 dau,timed_endpoints,24883
-dau,wire_length_um,3.08121e+06
+dau,wire_length_um,3.01528e+06

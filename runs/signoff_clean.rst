@@ -163,3 +163,41 @@ sign-off check is. In ECO 4's full sign-off run, ``antenna`` then failed on one
 net (``scan_in_buffer_4/A``, ratio 347.46 against 200 on Metal3): the stage
 had mended antennas once after routing, which left that net. ``flow/eco.tcl``
 now repairs antennas in up to three rounds and stops if any is left.
+
+Final database
+--------------
+
+The final database is run e3-k's routed design taken through the ECO stage
+of commit ``07c4ed1`` (the second version, with up to three antenna rounds),
+on eight threads with the Makefile's settings, then the flow's finishing and
+GDS steps. The stage needed two antenna rounds (6 nets, then 1, then none).
+``make signoff`` from a clean checkout of that commit has not been run end to
+end. Its stages before the ECO stage are those of run e3-k: their inputs are
+the same, except ``flow/useful_skew.tcl``, whose change only renames
+buffers that would clash with an earlier run of the step and does not act at
+the tree. The bench had two new tests since run e3-k (``doc/testbench.rst``).
+
+``signoff run signoff/dau.toml --record`` on it gave::
+
+    SIGNOFF PASS dau: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+* ``slack``: setup +0.0053 ns at the slow corner in ``func``, hold
+  +0.0117 ns at the fast corner; every item of both modes passes.
+* ``electrical`` and ``antenna`` pass.
+* ``drc`` passed in 4,616 s (it notes that density is not checked, nor the
+  inside of the kit's SRAMs); ``lvs``, ``ir``, ``power`` (57.12 mW in all for
+  the workload), ``rtl``, ``equiv``, ``gatesim``, ``crossings``, ``clocks``,
+  ``routing``, ``coverage`` and ``mutants`` (27 of 30 and 20 of 20, survivors
+  6, 14 and 27) passed.
+* ``lock`` reports not applicable because the run was made in a clone
+  outside this workspace, which holds no locked copy to compare.
+
+Own scripts on the final database: ``check_topmetal2`` 0 shapes,
+``check_floorplan`` 51 passed, ``run_xcheck`` 0 unknown outputs,
+``run_scan_sim`` 9 chains and 0 enable rises, ``flop_gating`` 99.43%,
+and ``power_ratio`` idle 4.40% (1.852 of 42.076 mW) and hashing 46.92%
+(19.741 of 42.076 mW), a miss.
+
+The hand-off views (GDS, LEF, Liberty at the slow and fast corners, netlist,
+SPEF, SDC) were written from it, one session a corner, into
+``build/views`` (not committed).

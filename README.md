@@ -12,9 +12,8 @@ ring runs at 50 MHz, asynchronous to it.
 
 ![Routed block after the ECO stage (run e3-k)](runs/dau_routed.png)
 
-**Status: not signed off.** Hashing power is 46.4% of full load against the
-specification's 40% (`scripts/power_ratio.py`, run e3-k), and the final
-database's full sign-off run is recorded below.
+**Status: not signed off.** Hashing power is 46.9% of full load against the
+specification's 40% (`scripts/power_ratio.py` on the final database).
 
 `make signoff` ran from a clean checkout of commit `5cf410e` (run e3-k,
 `runs/signoff_clean.rst`) through synthesis, placement, the clock tree,
@@ -31,7 +30,13 @@ went on to the end, and the three power runs were read with
 The ECO stage was then improved (useful skew on sign-off's parasitics, delay
 cells on scan links out of the wrapper channels, sized-up buffers on long
 nets, three antenna rounds) and rerun on run e3-k's routed database, as
-`make eco` does. FINAL_SIGNOFF_SENTENCE
+`make eco` does (commit `07c4ed1`). `signoff run signoff/dau.toml --record`
+on that final database gave **SIGNOFF PASS** (28 checks passed, 4,616 s for
+DRC; `runs/signoff_clean.rst`, `runs/signoff.csv`). The run was made in a
+clean clone outside this workspace, where the `lock` check has nothing to
+compare and reports not applicable. `make signoff` from a clean checkout of
+that commit has not been run end to end; its stages before the ECO stage are
+run e3-k's, with the same inputs.
 
 Every miss stands in `signoff/pending` with its figure. The block is one flat
 level, so flat timing across a hierarchy does not apply.
@@ -40,8 +45,8 @@ level, so flat timing across a hierarchy does not apply.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner (func), signed off | 7.30 ns, setup slack >= 0 | FINAL_SETUP | e3-k with the new ECO stage, sign-off `slack` |
-| Hold, every corner and mode | >= 0 | FINAL_HOLD | e3-k with the new ECO stage, sign-off `slack` |
+| Core clock at the slow corner (func), signed off | 7.30 ns, setup slack >= 0 | +0.005 ns at the slow corner with sign-off's extraction, every endpoint | e3-k with the new ECO stage, sign-off `slack` |
+| Hold, every corner and mode | >= 0 | +0.012 ns (fast corner), both modes | e3-k with the new ECO stage, sign-off `slack` |
 | Core clock, placed | WNS >= -0.37 ns | -0.321 ns, TNS -7.33 ns | e3-k, `flow/figures.tcl` |
 | 3,072-bit multiply x elements | <= 38,800 | 12,405 x 3 = 37,215 | bench `workload` |
 | Processing elements | 3 to 6 | 3 | bench `workload` |
@@ -49,16 +54,16 @@ level, so flat timing across a hierarchy does not apply.
 | Die aspect ratio | 1.5:1 | 1,729.44 x 1,152.90 um (1.5001:1) | `scripts/check_floorplan.tcl`, e3-k |
 | Core utilization | 53% | 53.11% at synthesis, 53.25% placed without repair buffers | `flow/outline.tcl`, `scripts/check_floorplan.tcl`, e3-k |
 | Routing | Metal1 to Metal5, no overflow | global route 0 overflow; detailed route 0 violations; sign-off routing and LVS pass | e3-k |
-| DRC (kit deck) | clean | FINAL_DRC | sign-off `drc` |
-| Antennas | kit rule | FINAL_ANTENNA | sign-off `antenna` |
-| Slew, capacitance, fanout | Liberty and SDC limits | FINAL_ELECTRICAL | sign-off `electrical` |
+| DRC (kit deck) | clean | passes (sign-off notes that it does not check density, nor inside the SRAMs) | sign-off `drc` |
+| Antennas | kit rule | passes | sign-off `antenna` |
+| Slew, capacitance, fanout | Liberty and SDC limits | passes, both modes, every corner | sign-off `electrical` |
 | Port skew at port registers | 0.5 ns of the mean | passes at every corner | e3-k, sign-off `clocks` |
 | Lock time, `LOCK` message and ring | <= 3 cycles | 1 core cycle, 2 ring cycles | bench `locks` |
 | Lock time, `test_mode` and core reset | at once | 0 cycles | bench `locks` |
 | APB filter latency | <= 3 added cycles | 3, also from idle | bench `apb`, `idle` |
 | Flops behind clock gates | >= 92% | 99.43% | `scripts/flop_gating.sh`, final netlist |
-| Idle power / full load | <= 14% | 4.40% (1.85 of 42.11 mW, standard cells) | `scripts/power_ratio.py`, e3-k |
-| Hashing power / full load | <= 40% | 46.43% (19.55 of 42.11 mW), a miss | `scripts/power_ratio.py`, e3-k |
+| Idle power / full load | <= 14% | 4.40% (1.85 of 42.08 mW, standard cells) | `scripts/power_ratio.py`, final database |
+| Hashing power / full load | <= 40% | 46.92% (19.74 of 42.08 mW), a miss | `scripts/power_ratio.py`, final database |
 | Static IR drop per rail | <= 3% | passes | sign-off `ir` |
 | No TopMetal2 shape | 0 | 0 shapes | `scripts/check_topmetal2.py`, final GDS |
 | Scan chains | 8 core + 1 ring, shift clean | 9 chains flushed, no enable rise on exit | `scripts/run_scan_sim.sh`, final netlist |
@@ -67,10 +72,10 @@ level, so flat timing across a hierarchy does not apply.
 | Mutants caught | 85% of the draw, 70% of control | 27 of 30 (90%), 20 of 20 control | sign-off `mutants` |
 
 What is open: hashing power against full load (`power_ratio` in
-`signoff/pending`). Of the 19.55 mW while hashing, 7.78 mW is in clock buffers
+`signoff/pending`). Of the 19.74 mW while hashing, 7.97 mW is in clock buffers
 and 7.70 mW in flip-flops, because the SHA-256 pipeline and working variables
 are clocked in every cycle of a hash. A smaller clock tree (run e3-k) lowered
-both runs alike and left the ratio at 46.4%, so closing it needs RTL work on
+both runs alike and left the ratio near 46.5%, so closing it needs RTL work on
 the hash unit's registers and gating. Mutants 6,
 14 and 27 survive: 6 and 27 cannot be seen at the ports, and 14 only from
 inside the design (`doc/testbench.rst`).
