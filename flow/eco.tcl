@@ -74,6 +74,106 @@ foreach net [$block getNets] {
     }
 }
 
+# Centre of an instance pin or of a port, in um
+proc dau_pin_xy {object kind} {
+    if {$kind eq "iterm"} {
+        set box [[$object getInst] getBBox]
+    } else {
+        set box [$object getBBox]
+    }
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / [dau_dbu 1]}] [expr {([$box yMin] + [$box yMax]) / 2.0 / [dau_dbu 1]}]
+}
+
+# Driver first, then the loads: a list of {pin xy} for the timing graph's pins of a net
+proc dau_net_points {net} {
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "eco: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not in the timing graph"
+        }
+        if {[$iterm isOutputSignal]} {
+            set driver [list $pin [dau_pin_xy $iterm iterm]]
+        } else {
+            lappend loads [list $pin [dau_pin_xy $iterm iterm]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set pin [sta::find_pin [$bterm getName]]
+        if {[$bterm getIoType] eq "INPUT"} {
+            set driver [list $pin [dau_pin_xy $bterm bterm]]
+        } else {
+            lappend loads [list $pin [dau_pin_xy $bterm bterm]]
+        }
+    }
+    list $driver $loads
+}
+
+# Length of the rectilinear spanning tree over points {x y}, in um, by Prim's method
+proc dau_tree_length {points} {
+    set length 0.0
+    set inside [lrange $points 0 0]
+    set outside [lrange $points 1 end]
+    while {[llength $outside]} {
+        set best 1e12
+        set best_index 0
+        set index 0
+        foreach point $outside {
+            lassign $point x y
+            foreach other $inside {
+                lassign $other ox oy
+                set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set best_index $index
+                }
+            }
+            incr index
+        }
+        set length [expr {$length + $best}]
+        lappend inside [lindex $outside $best_index]
+        set outside [lreplace $outside $best_index $best_index]
+    }
+    return $length
+}
+
+# The extracted wire capacitance of every net at the slow corner, against its spanning tree
+# at the start. A net that a step changes later keeps this ratio, its detour over the tree:
+# a clock net that the skew step gave one more load read 22 fF estimated and 51 fF
+# extracted (run D, u_hash/delaybuf_133_core_clk)
+set ::dau_detour [dict create]
+set slow_scene [sta::find_scene slow]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+        continue
+    }
+    # Nets of many pins (resets, scan enable) keep a ratio of 1: their tree takes long
+    if {[$net getITermCount] + [$net getBTermCount] > 64} {
+        continue
+    }
+    lassign [dau_net_points $net] driver loads
+    if {$driver eq {} || ![llength $loads]} {
+        continue
+    }
+    set points [list [lindex $driver 1]]
+    foreach load $loads {
+        lappend points [lindex $load 1]
+    }
+    set length [dau_tree_length $points]
+    set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
+    set wire [expr {[sta::capacitance_sta_ui [$sta_net wire_capacitance $slow_scene max]]}]
+    if {$length >= 5.0 && $wire > 0.0} {
+        set ratio [expr {$wire / ($length * [lindex [dict get $::dau_wire $kind] 1])}]
+        dict set ::dau_detour [$net getName] [expr {min(3.0, max(0.8, $ratio))}]
+    }
+}
+puts "eco: [dict size $::dau_detour] nets with an extracted detour ratio"
+
 # Nets whose pins changed since the snapshot above, and with moved 1 also the nets of
 # cells that moved or changed size
 proc dau_changed_nets {{moved 1}} {
@@ -103,95 +203,51 @@ proc dau_changed_nets {{moved 1}} {
     return $changed
 }
 
-# Centre of an instance pin or of a port, in um
-proc dau_pin_xy {object kind} {
-    if {$kind eq "iterm"} {
-        set box [[$object getInst] getBBox]
-    } else {
-        set box [$object getBBox]
-    }
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / [dau_dbu 1]}] [expr {([$box yMin] + [$box yMax]) / 2.0 / [dau_dbu 1]}]
-}
-
 # Give a net a wire of its rectilinear spanning tree, with the fitted values per um of
-# flow/layer_rc.tcl, as a pi model at its driver and an Elmore delay to each load, at each
-# corner. Sign-off's extraction is kept for the nets that no step touched.
+# flow/layer_rc.tcl times the net's detour ratio at the start (1 for a new net), as a pi
+# model at its driver and an Elmore delay to each load, at each corner. A pi model set so
+# stands for the whole load, so its far end carries the load pins' capacitance too: without
+# them the changed nets read about half their load, and the stage read +0.155 ns on the
+# column-carry path where sign-off read -0.358 ns (run D). Sign-off's extraction is kept for
+# the nets that no step touched.
 proc dau_annotate_net {net} {
-    set driver ""
-    set points {}
-    set loads {}
-    foreach iterm [$net getITerms] {
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin eq "NULL" || $pin eq ""} {
-            error "eco: pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not in the timing graph"
-        }
-        set xy [dau_pin_xy $iterm iterm]
-        if {[$iterm isOutputSignal]} {
-            set driver $pin
-            set points [linsert $points 0 $xy]
-        } else {
-            lappend points $xy
-            lappend loads [list $pin $xy]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        set pin [sta::find_pin [$bterm getName]]
-        set xy [dau_pin_xy $bterm bterm]
-        if {[$bterm getIoType] eq "INPUT"} {
-            set driver $pin
-            set points [linsert $points 0 $xy]
-        } else {
-            lappend points $xy
-            lappend loads [list $pin $xy]
-        }
-    }
-    if {$driver eq "" || [llength $loads] == 0} {
+    lassign [dau_net_points $net] driver loads
+    if {$driver eq {} || [llength $loads] == 0} {
         return 0
     }
-
-    # Spanning tree by Prim's method, in um of Manhattan distance
-    set length 0.0
-    set inside [list [lindex $points 0]]
-    set outside [lrange $points 1 end]
-    while {[llength $outside]} {
-        set best 1e12
-        set best_index 0
-        set index 0
-        foreach point $outside {
-            lassign $point x y
-            foreach other $inside {
-                lassign $other ox oy
-                set distance [expr {abs($x - $ox) + abs($y - $oy)}]
-                if {$distance < $best} {
-                    set best $distance
-                    set best_index $index
-                }
-            }
-            incr index
-        }
-        set length [expr {$length + $best}]
-        lappend inside [lindex $outside $best_index]
-        set outside [lreplace $outside $best_index $best_index]
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+        error "eco: net [$net getName] is not in the timing graph"
     }
+    lassign $driver driver_pin driver_xy
+    set points [list $driver_xy]
+    foreach load $loads {
+        lappend points [lindex $load 1]
+    }
+    set detour [expr {[dict exists $::dau_detour [$net getName]] ? [dict get $::dau_detour [$net getName]] : 1.0}]
+    set length [expr {[dau_tree_length $points] * $detour}]
 
     set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
     lassign [dict get $::dau_wire $kind] resistance capacitance
-    lassign [lindex $points 0] dx dy
+    lassign $driver_xy dx dy
     foreach corner {slow typ fast} {
-        sta::set_cmd_scene [sta::find_scene $corner]
+        set scene [sta::find_scene $corner]
+        sta::set_cmd_scene $scene
         set wire_c [expr {max(1e-6, $length * $capacitance * [dict get $::dau_corner_scale $corner])}]
         set wire_r [expr {max(1e-6, $length * $resistance / 2.0)}]
-        sta::set_pi_model_cmd $driver rise all [sta::capacitance_ui_sta [expr {$wire_c / 2.0}]] \
-            [sta::resistance_ui_sta $wire_r] [sta::capacitance_ui_sta [expr {$wire_c / 2.0}]]
-        sta::set_pi_model_cmd $driver fall all [sta::capacitance_ui_sta [expr {$wire_c / 2.0}]] \
-            [sta::resistance_ui_sta $wire_r] [sta::capacitance_ui_sta [expr {$wire_c / 2.0}]]
+        set pin_c [expr {[sta::capacitance_sta_ui [$sta_net pin_capacitance $scene max]]}]
+        set far_c [expr {$wire_c / 2.0 + $pin_c}]
+        foreach rf {rise fall} {
+            sta::set_pi_model_cmd $driver_pin $rf all [sta::capacitance_ui_sta [expr {$wire_c / 2.0}]] \
+                [sta::resistance_ui_sta $wire_r] [sta::capacitance_ui_sta $far_c]
+        }
         foreach load $loads {
             lassign $load pin xy
             lassign $xy lx ly
-            set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
-            set elmore [expr {max(1e-9, $distance * $resistance * ($wire_c / 2.0))}]
-            sta::set_elmore_cmd $driver $pin rise all [sta::time_ui_sta $elmore]
-            sta::set_elmore_cmd $driver $pin fall all [sta::time_ui_sta $elmore]
+            set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) * $detour}]
+            set elmore [expr {max(1e-9, $distance * $resistance * $far_c)}]
+            sta::set_elmore_cmd $driver_pin $pin rise all [sta::time_ui_sta $elmore]
+            sta::set_elmore_cmd $driver_pin $pin fall all [sta::time_ui_sta $elmore]
         }
     }
     sta::set_cmd_scene [sta::find_scene slow]
@@ -422,8 +478,37 @@ proc dau_mend_new_cells {} {
     puts "eco: $sized new buffers on nets over 150 um sized up to buf_8, $moved hold cells moved to their loads"
 }
 
+# Legalise with every cell that no step changed held in place, so that only new and
+# resized cells move and the nets of the rest keep their routes and extraction. In run D
+# the free legalisation moved a channel buffer 8.6 um, and its rerouted net broke the
+# antenna rule. Should that fail, legalise again with every cell free, and say so.
+proc dau_legalize {} {
+    global cells block
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+        puts "eco: legalisation around [llength $locked] held cells failed ($message); legalised again with every cell free"
+        detailed_placement
+    } else {
+        puts "eco: [llength $locked] unchanged cells held in place during legalisation"
+    }
+}
+
 dau_mend_new_cells
-detailed_placement
+dau_legalize
 check_placement
 puts "eco: [dau_estimate_changed] changed nets estimated after legalisation"
 report_slack "round 1,"
@@ -434,7 +519,7 @@ for {set round 2} {$round <= 3} {incr round} {
     repair_design -slew_margin 3
     repair_timing -setup -hold -setup_margin 0.15 -hold_margin 0.05
     dau_mend_new_cells
-    detailed_placement
+    dau_legalize
     check_placement
     dau_estimate_changed
     report_slack "round $round,"
