@@ -81,7 +81,8 @@ proc dau_pin_xy {object kind} {
     } else {
         set box [$object getBBox]
     }
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / [dau_dbu 1]}] [expr {([$box yMin] + [$box yMax]) / 2.0 / [dau_dbu 1]}]
+    set units [[ord::get_db_block] getDefUnits]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
 }
 
 # Driver first, then the loads: a list of {pin xy} for the timing graph's pins of a net
