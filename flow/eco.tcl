@@ -427,10 +427,16 @@ puts "eco: $clock_sized clock drivers sized up"
 dau_estimate_changed
 
 # Repair with 0.15 ns of setup margin: with 0.05, the rerouting that follows left one
-# path 0.01 ns short at sign-off (run e3-k). A second round repairs what legalisation
-# and the estimates of the first round's nets show.
+# path 0.01 ns short at sign-off (run e3-k). Up to four more rounds repair what
+# legalisation and the estimates of each round's new nets show.
+# Repair sizes and buffers only. A pin swap, a clone or a removed buffer reconnects a net,
+# and the timer then drops that net's extracted or estimated wire until the next estimate:
+# with them, each round's repair read +0.02 to +0.15 ns and the estimates after it -0.39,
+# +0.004 and -0.217 ns (first trial of commit 1a4eef8 on run D's routed design). Sizing
+# keeps every net and its wire; a new buffer's nets are estimated after the round.
+set ::dau_repair_flags {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 repair_design -slew_margin 3 -verbose
-repair_timing -setup -hold -setup_margin 0.15 -hold_margin 0.05 -verbose
+repair_timing -setup -hold -setup_margin 0.15 -hold_margin 0.05 {*}$::dau_repair_flags -verbose
 
 # Size up the small buffers that repair put on long nets, and move each new hold cell
 # with one far load next to that load
@@ -513,12 +519,12 @@ dau_legalize
 check_placement
 puts "eco: [dau_estimate_changed] changed nets estimated after legalisation"
 report_slack "round 1,"
-for {set round 2} {$round <= 3} {incr round} {
+for {set round 2} {$round <= 5} {incr round} {
     if {[sta::worst_slack -max] >= 0.05 && [sta::worst_slack -min] >= 0.02} {
         break
     }
     repair_design -slew_margin 3
-    repair_timing -setup -hold -setup_margin 0.15 -hold_margin 0.05
+    repair_timing -setup -hold -setup_margin 0.15 -hold_margin 0.05 {*}$::dau_repair_flags
     dau_mend_new_cells
     dau_legalize
     check_placement

@@ -169,3 +169,50 @@ that it was routed again where the full channel leaves no room for a diode.
 Cells that the stage does not change should stay locked during its
 legalisation, so that only new and resized cells move and far fewer nets are
 routed again (2,217 in run D).
+
+The stage's model, rebuilt
+--------------------------
+
+The stage's own view of run D's result was rebuilt in a separate OpenROAD
+session: run D's ECO database, sign-off's extraction of the routed design
+before the stage for every net, and the stage's estimate (procedure
+``dau_annotate_net`` of commit ``a1a3795``) on the 785 nets whose pins the
+stage had changed. It read the stage's figures again, and showed the cause.
+
+.. list-table:: ``u_mont/borrow`` to ``u_mont/op_flag``, slow corner, ns
+   :header-rows: 1
+
+   * - Model
+     - Slack
+   * - extraction before the stage, changed nets as extracted before
+     - -0.277
+   * - the same, changed nets estimated by ``a1a3795`` (the stage's view)
+     - +0.166 (worst of all paths +0.161; the stage printed +0.155)
+   * - the same, changed nets estimated with their load pins (``834cf96``)
+     - -0.344
+   * - sign-off, extraction of the ECO result
+     - -0.358
+
+A pi model that ``sta::set_pi_model_cmd`` sets on a driver stands for the
+whole load of the net: the timer then adds no pin capacitance. The stage
+gave the pi model the wire alone, so every net that it changed was read
+without its load pins. On the column-carry path, four such nets carried
+5.4 to 8.2 fF of load where sign-off reads 10.2 to 17.9 fF (wire and pins),
+and two longer ones 17.0 and 20.3 fF against 20.3 and 23.5 fF; the path
+looked 0.44 ns faster than it is. A trial with a 100 fF pi model on one driver confirmed
+that the timer takes the model as the full load (``total_output_net_capacitance``
+0.0995 pF, pins not added). The wire estimates themselves were close: over
+the 785 nets, the estimated wire over the extracted wire is 0.89 for nets
+under 20 um and 1.04 to 1.16 above (sign-off's slow SPEF counts capacitance
+in units of 1.12 pF).
+
+Commit ``834cf96`` puts the load pins' capacitance at the far end of each
+pi model and into its Elmore delays, gives each net that existed before the
+stage its extracted wire over its spanning tree at the start (between 0.8
+and 3) as a detour factor, and holds unchanged cells in place while the
+stage legalises. With the first change alone, the rebuilt view reads the
+column-carry path within 14 ps of sign-off. The scan link that missed hold
+reads +0.030 ns in the rebuilt view and -0.023 ns at sign-off: its capture
+branch runs 45 ps later at sign-off, most of it on the clock net of
+``u_hash/delaybuf_133_core_clk``, whose new route carries 51 fF where the
+spanning tree gave 22 fF. That is the net the detour factor is for.
