@@ -183,7 +183,7 @@ views: $(ECO)/6_final.gds flow/views.tcl
 			DAU_PARASITICS=$(WORK)/signoff-final/parasitics DAU_WORK=$(WORK) FLOW_HOME=$(FLOW_HOME) \
 			$(OPENROAD) -no_init -exit flow/views.tcl 2>&1 | tee $(ECO_REPORTS)/views_$$corner.log; \
 	done
-	cp $(ECO)/6_final.gds $(VIEWS)/dau_top.gds
+	$(PYTHON_EXE) scripts/gds_no_dates.py $(ECO)/6_final.gds $(VIEWS)/dau_top.gds
 	tclsh scripts/check_abstract.tcl $(VIEWS)/dau_top.lef $(VIEWS)/dau_top.v 2>&1 | tee $(ECO_REPORTS)/check_abstract.txt
 	for corner in slow fast; do \
 		DAU_CORNER=$$corner DAU_VIEWS=$(VIEWS) DAU_DB=$(ECO)/6_final.odb FLOW_HOME=$(FLOW_HOME) \

@@ -59,8 +59,17 @@ write_with_header $views/dau_top_$corner.lib \
     [read_text $draft]
 file delete $draft
 
+# The extraction's date line is the only part that a rebuild changes: it is written as the
+# commit, so that the view's checksum repeats
 puts "views: parasitics at the $corner corner"
-file copy -force $spef $views/dau_top_$corner.spef
+set text [read_text $spef]
+if {![regsub {\*DATE "[^"\n]*"} $text "*DATE \"sources of commit $commit\"" text]} {
+    error "views: no *DATE line in $spef"
+}
+set out [open $views/dau_top_$corner.spef w]
+fconfigure $out -translation lf
+puts -nonewline $out $text
+close $out
 
 if {$corner ne "slow"} {
     exit
