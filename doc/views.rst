@@ -29,7 +29,13 @@ The LEF, Liberty, netlist and SDC files begin with a comment line that names
 ``make views`` and the last commit that changed their sources (the RTL, the
 constraints, the flow and the Makefile), so that a later commit of records
 or of the views themselves rebuilds them unchanged. A rebuild from the same
-database gives the same files. The SPEF files keep the extractor's own header with its date.
+database gives the same files. The SPEF files keep the extractor's own header, with the
+commit written in its ``*DATE`` line in place of the time of extraction, and the GDS is
+written again by ``scripts/gds_no_dates.py`` with the stream writer's dates set to zero, so
+that their SHA-256 sums repeat as well: the routed designs of runs D and F are the same
+database, and their GDS files differed only in those dates (the copies without dates have
+the same sum). The GDS that sign-off checks is the flow's own, with its dates; the view holds
+the same cells and shapes.
 
 How the views are made
 ----------------------

@@ -519,9 +519,80 @@ dau_legalize
 check_placement
 puts "eco: [dau_estimate_changed] changed nets estimated after legalisation"
 report_slack "round 1,"
+# Useful skew for single registers: a register whose data pin misses setup after sizing,
+# whose output has the time to spare and whose data hold allows it, gets its clock later
+# by buffers in front of its clock pin, placed at the register. Sizing left 16 endpoints
+# of the hash schedule (u_hash/u_sha256/word_q) at -0.164 ns on run D's routed design,
+# where the branch-level skew has no room: the schedule bank of 191 registers launches
+# and captures the same paths. Port registers are left at the mean arrival.
+set ::dau_register_skew_count 0
+proc dau_register_skew {pass} {
+    global block
+    set ports [dau_port_registers]
+    set zones [dau_stack_zones]
+    set moved 0
+    set chosen {}
+    set seen [dict create]
+    # Endpoint names first: a timing query between the paths found and their reading
+    # stopped the timer (an assertion in its graph)
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    foreach endpoint $endpoints {
+        # By exact name: get_pins reads the brackets of a bus bit as a pattern
+        set pin [sta::find_pin $endpoint]
+        if {$pin eq "NULL" || $pin eq "" || [get_property $pin lib_pin_name] ne "D"} {
+            continue
+        }
+        set inst [$pin instance]
+        set name [string map {\\ {}} [get_full_name $inst]]
+        if {[dict exists $seen $name] || [dict exists $ports $name]} {
+            continue
+        }
+        dict set seen $name 1
+        # The database escapes the brackets of bus bits, so the instance comes from the timer
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst eq "NULL" || ![[$db_inst getMaster] isSequential]} {
+            continue
+        }
+        set clock [$db_inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] isDoNotTouch]
+                || [dau_pin_zone $zones $clock] ne "outside"} {
+            continue
+        }
+        set in [get_property $pin slack_max]
+        set out [get_property [sta::find_pin $name/Q] slack_max]
+        set hold [get_property $pin slack_min]
+        # Only as far as the data pin needs, with 0.15 ns of margin, so that hold repair has
+        # little to undo
+        set shift [expr {min($::dau_skew_limit, ($out - $in) / 2.0, $hold + 0.05, 0.15 - $in)}]
+        set count [expr {int(round($shift / $::dau_skew_step))}]
+        if {$count < 1} {
+            puts [format "eco: register skew pass %d, %-50s in %6.3f out %6.3f hold %6.3f: no room" $pass $name $in $out $hold]
+            continue
+        }
+        lappend chosen [list $clock $count [format "eco: register skew pass %d, %-50s in %6.3f out %6.3f hold %6.3f: %d buffers later" \
+            $pass $name $in $out $hold $count]]
+    }
+    # The netlist changes only once the paths are read: an edit under a live path list
+    # stopped the timer (an assertion in its graph)
+    foreach item $chosen {
+        lassign $item clock count message
+        dau_delay_branch $clock $count
+        puts $message
+        incr moved
+    }
+    return $moved
+}
+
 for {set round 2} {$round <= 5} {incr round} {
     if {[sta::worst_slack -max] >= 0.05 && [sta::worst_slack -min] >= 0.02} {
         break
+    }
+    if {[sta::worst_slack -max] < 0.0 && [dau_register_skew $round]} {
+        dau_estimate_changed
+        report_slack "round $round register skew,"
     }
     repair_design -slew_margin 3
     repair_timing -setup -hold -setup_margin 0.15 -hold_margin 0.05 {*}$::dau_repair_flags

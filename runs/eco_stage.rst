@@ -216,3 +216,45 @@ reads +0.030 ns in the rebuilt view and -0.023 ns at sign-off: its capture
 branch runs 45 ps later at sign-off, most of it on the clock net of
 ``u_hash/delaybuf_133_core_clk``, whose new route carries 51 fF where the
 spanning tree gave 22 fF. That is the net the detour factor is for.
+
+Trials on run D's routed design
+-------------------------------
+
+Each trial ran the stage of the commit named on a copy of run D's routed
+design (``base/6_final.odb``) with sign-off's extraction of it, on twelve
+threads, then ``do-finish`` and ``do-gds`` as the Makefile does.
+
+.. list-table:: Trials, worst of the three corners in the stage's own view, ns
+   :header-rows: 1
+
+   * - Commit
+     - Repair
+     - After each round (setup / hold)
+     - Sign-off
+   * - ``1a4eef8`` (load pins in the estimates, detour ratios, held cells)
+     - sizing, pin swaps, clones, buffer removal
+     - -0.391 / 0.000, +0.004 / +0.007, -0.217 / +0.007; stopped before
+       routing
+     - not run
+   * - ``343b213`` (repair by sizing and buffering only)
+     - sizing and buffering
+     - -0.164 / 0.000, then -0.164 / +0.007 in rounds 2 to 5; 965 nets
+       touched (run D: 2,217), no net left over its antenna ratio after
+       three rounds
+     - setup -0.148 ns, 7 endpoints (TNS -0.485 ns), all in the hash
+       schedule (``u_hash/u_sha256/earlier_q[20]`` to ``word_q[31]``);
+       hold, clocks, electrical and antenna pass
+
+``signoff run --only parasitics,slack,clocks,electrical,antenna`` read the
+trial of ``343b213``: its own view (-0.164 ns) was now 16 ps on the safe
+side of sign-off (-0.148 ns). In the trial of ``1a4eef8`` each round's
+repair read +0.02 to +0.15 ns in its own view, and the estimates after the
+round then read far less: a pin swap, a clone or a removed buffer
+reconnects a net, and the timer drops that net's wire until the next
+estimate, so the repair took changes for gains that were only the lost
+wire. With sizing and buffering only, the repair's own view and the
+estimates after it agreed (-0.164 ns both), and rounds 2 to 5 found nothing
+more: the schedule word's loop (``earlier_q`` and ``word_q`` launch and
+capture each other's paths through a 28-stage adder) has no room for branch
+skew, and its gates (``a221oi_1``, ``xnor2_1``, ``nand4_1``) have no larger
+size in the library.
