@@ -519,12 +519,12 @@ dau_legalize
 check_placement
 puts "eco: [dau_estimate_changed] changed nets estimated after legalisation"
 report_slack "round 1,"
-# Useful skew for single registers: a register whose data pin misses setup after sizing,
-# whose output has the time to spare and whose data hold allows it, gets its clock later
-# by buffers in front of its clock pin, placed at the register. Sizing left 16 endpoints
-# of the hash schedule (u_hash/u_sha256/word_q) at -0.164 ns on run D's routed design,
-# where the branch-level skew has no room: the schedule bank of 191 registers launches
-# and captures the same paths. Port registers are left at the mean arrival.
+# Useful skew for single registers: a register whose data pin has less than 0.05 ns of
+# setup slack after sizing, whose output has the time to spare and whose data hold allows
+# it, gets its clock later by buffers in front of its clock pin, placed at the register.
+# Sizing left 16 endpoints of the hash schedule (u_hash/u_sha256/word_q) at -0.164 ns on
+# run D's routed design, where the branch-level skew has no room: the schedule bank of 191
+# registers launches and captures the same paths. Port registers stay at the mean arrival.
 set ::dau_register_skew_count 0
 proc dau_register_skew {pass} {
     global block
@@ -536,7 +536,7 @@ proc dau_register_skew {pass} {
     # Endpoint names first: a timing query between the paths found and their reading
     # stopped the timer (an assertion in its graph)
     set endpoints {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.05] {
         lappend endpoints [get_full_name [get_property $path endpoint]]
     }
     foreach endpoint $endpoints {
@@ -590,7 +590,7 @@ for {set round 2} {$round <= 5} {incr round} {
     if {[sta::worst_slack -max] >= 0.05 && [sta::worst_slack -min] >= 0.02} {
         break
     }
-    if {[sta::worst_slack -max] < 0.0 && [dau_register_skew $round]} {
+    if {[sta::worst_slack -max] < 0.05 && [dau_register_skew $round]} {
         dau_estimate_changed
         report_slack "round $round register skew,"
     }
