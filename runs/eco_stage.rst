@@ -244,6 +244,13 @@ threads, then ``do-finish`` and ``do-gds`` as the Makefile does.
      - setup -0.148 ns, 7 endpoints (TNS -0.485 ns), all in the hash
        schedule (``u_hash/u_sha256/earlier_q[20]`` to ``word_q[31]``);
        hold, clocks, electrical and antenna pass
+   * - ``728c004`` (as ``343b213``, with single-register skew)
+     - sizing and buffering, then nine registers skewed in round 2
+     - -0.164 / 0.000, skew +0.058 / -0.064, then +0.058 / +0.007 in rounds
+       2 to 5; 1,001 nets touched, no net left over its antenna ratio
+     - setup +0.040 ns (func, slow), hold +0.008 ns (fast), +0.028 ns
+       (typical), +0.036 ns (slow), in both modes; clocks, electrical and
+       antenna pass
 
 ``signoff run --only parasitics,slack,clocks,electrical,antenna`` read the
 trial of ``343b213``: its own view (-0.164 ns) was now 16 ps on the safe
@@ -258,3 +265,43 @@ more: the schedule word's loop (``earlier_q`` and ``word_q`` launch and
 capture each other's paths through a 28-stage adder) has no room for branch
 skew, and its gates (``a221oi_1``, ``xnor2_1``, ``nand4_1``) have no larger
 size in the library.
+
+Single-register skew (``728c004``): after the first round, each register
+whose data pin has under 0.05 ns of setup slack, whose output has time to
+spare and whose data hold allows it, gets ``buf_2`` buffers in front of its
+clock pin, as many as its data pin needs for 0.15 ns of slack (at most
+0.45 ns, half its spare time on the output and its hold slack plus 0.05 ns).
+In the trial nine registers moved: ``u_hash/u_sha256/word_q[31]`` (in
+-0.164 ns, out +3.509 ns) and ``word_q[30]``, ``a[29..31]``, ``e[30..31]``,
+``word_q[28]`` and ``u_mont/op_flag``. Hold repair then took the hold back
+from -0.064 ns to +0.007 ns. The trial's views are the committed ones
+(``views/``, stamped with ``728c004``); its full sign-off is in
+``runs/signoff_F.rst`` beside run F's.
+
+This trial is a development run: the stage ran on a copy of run D's routed
+design, which run F showed to be the same database that a clean ``make
+signoff`` builds. It stands in for no clean run. Its sign-off read:
+
+.. list-table:: Trial of ``728c004``, ``signoff run --only parasitics,slack,clocks,electrical,antenna``, worst slack in ns
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - slow
+     - +0.040
+     - +0.036
+   * - func
+     - typical
+     - +1.396
+     - +0.028
+   * - func
+     - fast
+     - +2.043
+     - +0.008
+   * - shift
+     - slow, typical, fast
+     - +19.55, +21.30, +22.26
+     - +0.036, +0.028, +0.008
