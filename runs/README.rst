@@ -348,6 +348,42 @@ committed; later runs name a commit.
      - -
      - -
      - -
+   * - D ECO trial 343b213
+     - as D routed, ECO stage of 343b213 on a copy of it
+     - ECO stage, GDS, sign-off of slack, clocks, electrical, antenna
+     - -0.148 (7)
+     - -0.49 (7)
+     - +0.008 (7)
+     - -
+     - -
+     - -
+   * - D ECO trial 728c004
+     - as D routed, ECO stage of 728c004 on a copy of it
+     - ECO stage, GDS, views (committed), sign-off (``runs/signoff_F.rst``)
+     - +0.040 (7)
+     - 0 (7)
+     - +0.008 (7)
+     - -
+     - -
+     - -
+   * - F routed
+     - 1bfbca5, ``make signoff`` of 343b213 from a clean checkout
+     - detailed route; the same database as D routed
+     - -0.561 (8)
+     - -17.39 (8)
+     - -0.118 (8)
+     - -
+     - 0 (6)
+     - -
+   * - F final
+     - as F routed, ECO stage of 343b213
+     - ECO stage, GDS, views, full sign-off (``runs/signoff_F.rst``)
+     - -0.148 (7)
+     - -0.49 (7)
+     - +0.008 (7)
+     - -
+     - -
+     - -
    * - s3-a
      - 19:55, speed script, 33,865 cells
      - placement (own folder)
@@ -428,3 +464,4 @@ Records
    power
    signoff_B
    eco_stage
+   signoff_F
