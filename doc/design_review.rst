@@ -195,10 +195,15 @@ results measured so far follow the table. P7 and P8 were found by the runs.
        input slew, each on a net that the ECO stage had made or moved: with
        sign-off's SPEF loaded, new nets had no wire.
      - The ECO stage gives every net whose pins it changed a spanning-tree
-       wire at each corner, repairs in up to three rounds, centres
-       port-register branches, sizes up slow clock drivers and moves far
-       hold cells to their loads (``flow/eco.tcl``, ``flow/useful_skew.tcl``).
-     - ``runs/eco_stage.rst``, trials on run B's routed design and run D.
+       wire at each corner, with its load pins and its extracted detour
+       (``834cf96``: the pi models had carried the wire alone), repairs by
+       sizing and buffering only in up to five rounds (``343b213``), holds
+       unchanged cells during legalisation, skews single registers that
+       sizing leaves short (``728c004``), centres port-register branches,
+       sizes up slow clock drivers and moves far hold cells to their loads
+       (``flow/eco.tcl``, ``flow/useful_skew.tcl``).
+     - ``runs/eco_stage.rst``, trials on run B's and run D's routed designs;
+       run F (``runs/signoff_F.rst``).
 
 Results so far
 --------------
@@ -277,7 +282,13 @@ Results so far
        and left setup at -0.371 ns and one SRAM input at 0.880 ns of slew.
        In run D, the first full run with the stage, port skew, clock-pin
        slew and electrical pass, and setup -0.358 ns, hold -0.023 ns and one
-       antenna net stay open.
-     - ``runs/eco_stage.rst``
+       antenna net stay open. The stage's own view of run D was rebuilt and
+       read +0.166 ns where sign-off read -0.358 ns, because its pi models
+       left out the load pins; with them it reads -0.344 ns. Run F (clean
+       ``make signoff`` of ``343b213``) passes hold (+0.008 ns), clocks,
+       electrical and antenna, and misses setup by 0.148 ns in the hash
+       schedule. The trial of ``728c004`` on the same routed design passes
+       setup (+0.040 ns) and hold (+0.008 ns); no clean run of it yet.
+     - ``runs/eco_stage.rst``, ``runs/signoff_F.rst``
 
 All bench figures are from the sign-off bench check of this commit's RTL.
