@@ -300,8 +300,13 @@ Hand-off views
 
 ``make views`` builds the views from the final routed database into
 ``build/views/``. :doc:`views` describes how they are made and checked. The
-LEF, Liberty and SDC files of run B are committed in ``views/``, and the run
-record (``runs/signoff_B.rst``) gives a checksum for each file of run B.
+LEF, Liberty and SDC files committed in ``views/`` are those of the ECO
+trial of commit ``728c004`` on run D's routed design (``runs/eco_stage.rst``),
+the design that a clean ``make signoff`` of that commit builds; the sign-off
+record of that trial (``runs/signoff_F.rst``) gives the SHA-256 sum of every
+view. The figures below come from the same trial. Release 1.0 is not cut:
+its run, a clean ``make signoff`` that reproduces these views, has not yet
+been made.
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,9 @@
-.. Generated from run B, commit 7b364a4 by: DAU_RUN="run B, commit 7b364a4" DAU_DB=build/flow/results/ihp-sg13g2/dau/eco/6_final.odb DAU_SPEF_DIR=build/flow/signoff-final/parasitics python3 scripts/integration_figures.py
+.. Generated from ECO trial of 728c004 on run D's routed design by: DAU_RUN="ECO trial of 728c004 on run D's routed design" DAU_DB=build/flow/results/ihp-sg13g2/dau/eco/6_final.odb DAU_SPEF_DIR=build/flow/signoff-final/parasitics python3 scripts/integration_figures.py
 
 Outline
 ~~~~~~~
 
-.. list-table:: Outline (run B, commit 7b364a4)
+.. list-table:: Outline (ECO trial of 728c004 on run D's routed design)
    :header-rows: 1
 
    * - Item
@@ -27,7 +27,7 @@ Signal pins
 
 Positions run along the edge from its south or west end, measured at pin centres.
 
-.. list-table:: Signal pins by edge and layer, 745 in all (run B, commit 7b364a4)
+.. list-table:: Signal pins by edge and layer, 745 in all (ECO trial of 728c004 on run D's routed design)
    :header-rows: 1
 
    * - Edge
@@ -118,7 +118,7 @@ Positions run along the edge from its south or west end, measured at pin centres
 Supply pins
 ~~~~~~~~~~~
 
-.. list-table:: Supply straps over the full die height (run B, commit 7b364a4)
+.. list-table:: Supply straps over the full die height (ECO trial of 728c004 on run D's routed design)
    :header-rows: 1
 
    * - Net
@@ -148,7 +148,7 @@ Clock insertion
 
 Arrivals are in ``func`` mode, counted from the clock pin with no driving cell on it, and taken midway between the early and the late arrival (5% derates) at each register's clock pin. Port registers are those that launch or capture a path from or to a data port, and their spread is given against the mean.
 
-.. list-table:: Clock insertion at the registers, ns (run B, commit 7b364a4)
+.. list-table:: Clock insertion at the registers, ns (ECO trial of 728c004 on run D's routed design)
    :header-rows: 1
 
    * - Clock
@@ -162,53 +162,53 @@ Arrivals are in ``func`` mode, counted from the clock pin with no driving cell o
    * - ``core_clk``
      - slow (1.08 V, 125 C)
      - 5,389
-     - 3.548
-     - 4.315
-     - 5.373
-     - 1.825
-     - 844, -0.410 to +0.679
+     - 3.511
+     - 4.215
+     - 5.254
+     - 1.743
+     - 844, -0.185 to +0.194
    * - ``core_clk``
      - typical (1.20 V, 25 C)
      - 5,389
-     - 2.176
-     - 2.657
-     - 3.287
-     - 1.111
-     - 844, -0.248 to +0.423
+     - 2.137
+     - 2.581
+     - 3.212
+     - 1.075
+     - 844, -0.102 to +0.147
    * - ``core_clk``
      - fast (1.32 V, -40 C)
      - 5,389
-     - 1.406
-     - 1.733
-     - 2.153
-     - 0.747
-     - 844, -0.163 to +0.300
+     - 1.370
+     - 1.675
+     - 2.098
+     - 0.728
+     - 844, -0.064 to +0.154
    * - ``ring_clk``
      - slow (1.08 V, 125 C)
      - 64
-     - 0.871
-     - 0.960
-     - 1.001
-     - 0.130
-     - 33, -0.089 to +0.041
+     - 0.875
+     - 0.953
+     - 0.991
+     - 0.116
+     - 33, -0.078 to +0.038
    * - ``ring_clk``
      - typical (1.20 V, 25 C)
      - 64
-     - 0.541
-     - 0.595
-     - 0.621
-     - 0.080
-     - 33, -0.054 to +0.026
+     - 0.543
+     - 0.591
+     - 0.615
+     - 0.072
+     - 33, -0.048 to +0.024
    * - ``ring_clk``
      - fast (1.32 V, -40 C)
      - 64
-     - 0.362
-     - 0.394
-     - 0.411
-     - 0.049
-     - 33, -0.033 to +0.016
+     - 0.361
+     - 0.392
+     - 0.407
+     - 0.047
+     - 33, -0.029 to +0.015
 
-.. list-table:: SRAM clock pins (A_CLK), arrival and, in brackets, lead on the mean register arrival, ns (run B, commit 7b364a4)
+.. list-table:: SRAM clock pins (A_CLK), arrival and, in brackets, lead on the mean register arrival, ns (ECO trial of 728c004 on run D's routed design)
    :header-rows: 1
 
    * - SRAM
@@ -216,34 +216,34 @@ Arrivals are in ``func`` mode, counted from the clock pin with no driving cell o
      - typical
      - fast
    * - ``u_mem_n``
-     - 3.978 (0.337)
-     - 2.456 (0.201)
-     - 1.612 (0.121)
+     - 3.768 (0.447)
+     - 2.315 (0.266)
+     - 1.518 (0.157)
    * - ``u_mem_r2``
-     - 4.014 (0.301)
-     - 2.479 (0.178)
-     - 1.628 (0.105)
+     - 3.758 (0.457)
+     - 2.315 (0.266)
+     - 1.521 (0.154)
    * - ``u_mem_s``
-     - 4.029 (0.286)
-     - 2.488 (0.169)
-     - 1.634 (0.099)
+     - 3.757 (0.458)
+     - 2.309 (0.272)
+     - 1.515 (0.160)
    * - ``u_mem_t0``
-     - 3.718 (0.597)
-     - 2.292 (0.365)
-     - 1.503 (0.230)
+     - 3.567 (0.648)
+     - 2.187 (0.394)
+     - 1.431 (0.244)
    * - ``u_mem_t1``
-     - 3.712 (0.603)
-     - 2.288 (0.369)
-     - 1.501 (0.232)
+     - 3.550 (0.666)
+     - 2.175 (0.406)
+     - 1.423 (0.252)
    * - ``u_mem_x``
-     - 4.000 (0.315)
-     - 2.471 (0.186)
-     - 1.622 (0.111)
+     - 3.794 (0.421)
+     - 2.334 (0.247)
+     - 1.531 (0.144)
 
 Scan chains
 ~~~~~~~~~~~
 
-.. list-table:: Scan chains as stitched, 5,449 flops of 5,449 scan flops (run B, commit 7b364a4)
+.. list-table:: Scan chains as stitched, 5,449 flops of 5,449 scan flops (ECO trial of 728c004 on run D's routed design)
    :header-rows: 1
 
    * - Chain
