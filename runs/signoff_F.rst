@@ -75,7 +75,11 @@ Sign-off
        constrained, exceptions, sdc, gatesim, mutants (survivors 6 and 13),
        rtl, power, lvs, ir
      - pass
-   * - drc, faults
+   * - drc
+     - passes (3 of 3 items, 6,823 s)
+   * - goals
+     - passes (5 of 5), the frozen outline included
+   * - faults
      - had not ended when this record was written
 
 Own checks of ``make signoff-checks``: no TopMetal2 shape, floorplan passes

@@ -35,7 +35,7 @@ same routed design, a development run whose views are the committed ones.
 | Processing elements | 3 to 6 | 3 | bench `workload` |
 | Die outline, frozen | 1,993,000 to 1,994,000 um2 | 1,729.44 x 1,152.90 um, 1,993,871 um2 | sign-off `goals` |
 | Routing | Metal1 to Metal5, no overflow | global route 0 overflow, detailed route and ECO route 0 violations | flow logs, sign-off `routing` |
-| DRC (kit deck) | clean | run F's deck had not ended when this was written; run B passed (density and the SRAMs' insides are not checked by the deck) | sign-off `drc` |
+| DRC (kit deck) | clean | pass (density and the SRAMs' insides are not checked by the deck) | sign-off `drc` |
 | LVS, antennas, IR drop (3% per rail) | pass | pass | sign-off `lvs`, `antenna`, `ir` |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | sign-off `electrical` |
 | Clock-pin slew at typical, port skew at port registers | <= 150 ps; 0.5 ns of the mean | pass; trial port registers -0.185 to +0.194 ns of the mean (slow) | sign-off `clocks`, `doc/integration_figures.rst` |
@@ -54,7 +54,7 @@ same routed design, a development run whose views are the committed ones.
 
 Closed in run F: the RTL, bench, coverage and mutants, synthesis against its
 netlist (`equiv`, `rtl`, `gatesim`), placement and macros, the power grid, IR
-drop, antennas, routing, LVS, crossings and constraints, hold, clocks,
+drop, antennas, routing, DRC, LVS, crossings and constraints, hold, clocks,
 electrical limits, idle power and flop gating. Run F's flow repeated run D's
 database file for file from synthesis to the routed design, and its ECO stage
 repeated the trial of the same commit figure for figure.
