@@ -80,7 +80,14 @@ Sign-off
    * - goals
      - passes (5 of 5), the frozen outline included
    * - faults
-     - had not ended when this record was written
+     - passes (7 of 7 planted faults caught)
+
+Verdict: **SIGNOFF FAIL**, 27 checks passed; failed ``antenna`` (the old
+pending row only) and ``slack`` (setup, and the old hold row); open
+``rebuilt``. ``--record`` wrote ``runs/signoff.csv`` (setup -0.147669 ns,
+hold +0.008428 ns, cell area 796,975 um2), committed with this record.
+``make signoff`` ended with exit status 2 at 05:30, since the sign-off
+command and the hashing-power check failed.
 
 Own checks of ``make signoff-checks``: no TopMetal2 shape, floorplan passes
 (53.00% of the core without placement buffers), no unknown output after

@@ -13,9 +13,11 @@ ring runs at 50 MHz, asynchronous to it.
 ![Cells of the final layout by unit, with the six SRAMs (run B)](runs/dau_units.png)
 
 **Status: not signed off, and release 1.0 is not cut.** Run F, `make signoff`
-from a clean checkout of commit `343b213` (`runs/signoff_F.rst`), missed setup
-by 0.148 ns in the hash schedule and passed hold, clocks, electrical, antennas,
-LVS and IR drop. Its ECO stage has since gained single-register skew (commit
+from a clean checkout of commit `343b213` (`runs/signoff_F.rst`), ended in
+**SIGNOFF FAIL** (27 checks passed): it missed setup by 0.148 ns in the hash
+schedule, `rebuilt` was open (the views then committed were run B's), and
+`antenna` and `slack` also failed old pending rows under which nothing failed;
+hold, clocks, electrical, antennas, DRC, LVS and IR drop passed. Its ECO stage has since gained single-register skew (commit
 `728c004`): on the same routed design, which run F showed to be the database
 that a clean run builds, that stage passes setup (+0.040 ns) and hold
 (+0.008 ns) at sign-off (`runs/eco_stage.rst`). No clean run of `728c004` or
