@@ -438,10 +438,12 @@ stage and sign-off in ``signoff``. Run e3-j and the trials of the tree's
 buffers are recorded in ``useful_skew``, and run e3-k in
 ``signoff_clean``.
 
-The placed picture (``dau_placed.png``) is run B after placement, the routed
-picture (``dau_routed.png``) is run B after the ECO stage, and the unit map
-(``dau_units.png``, ``flow/image_units.tcl``) shows the cells of run B's
-final database coloured by unit. The channel nets run along the channels on
+The pictures are from the trial of ``728c004`` (the commands of ``make
+images`` on its databases): the placed picture (``dau_placed.png``) after
+placement, which is run D's and run F's placement, the routed picture
+(``dau_routed.png``) after the ECO stage, and the unit map
+(``dau_units.png``, ``flow/image_units.tcl``) with the cells of the final
+database coloured by unit. The channel nets run along the channels on
 Metal3 and Metal5 and turn down beside the stack ends.
 
 Records

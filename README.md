@@ -10,7 +10,7 @@ and cross-trigger gates per domain, and filters the debug APB bus that
 passes through it. The core clock is 137 MHz (7.30 ns) and the register
 ring runs at 50 MHz, asynchronous to it.
 
-![Cells of the final layout by unit, with the six SRAMs (run B)](runs/dau_units.png)
+![Cells of the final layout by unit, with the six SRAMs (trial of 728c004)](runs/dau_units.png)
 
 **Status: not signed off, and release 1.0 is not cut.** Run F, `make signoff`
 from a clean checkout of commit `343b213` (`runs/signoff_F.rst`), ended in
