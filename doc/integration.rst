@@ -292,21 +292,19 @@ without them does not report a violation.
 The block's static IR drop limit is 3% of the supply on each rail, measured
 from its TopMetal1 pins. This is the block's share of the chip's limit only.
 The drop in your grid down to those pins adds to it, so your budget must
-leave room for both. The worst static drop that sign-off measured was
-0.15% (1.84 mV) on either rail (run e3-k).
+leave room for both. The worst static drop that sign-off measured in run H
+was 0.09% (1.14 mV) on VDD and 0.19% (2.29 mV) on VSS, with ideal supplies on
+every TopMetal1 supply pin and the activity of the ``workload`` window.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views from the final routed database into
 ``build/views/``. :doc:`views` describes how they are made and checked. The
-LEF, Liberty and SDC files committed in ``views/`` are those of the ECO
-trial of commit ``728c004`` on run D's routed design (``runs/eco_stage.rst``),
-the design that a clean ``make signoff`` of that commit builds; the sign-off
-record of that trial (``runs/signoff_F.rst``) gives the SHA-256 sum of every
-view. The figures below come from the same trial. Release 1.0 is not cut:
-its run, a clean ``make signoff`` that reproduces these views, has not yet
-been made.
+LEF, Liberty and SDC files committed in ``views/`` are those of release 1.0:
+run H, the clean ``make signoff`` of commit ``9310043``, built them again
+byte for byte (``runs/signoff_H.rst``), and :doc:`release` gives the
+SHA-256 sum of every view. The figures below come from run H.
 
 .. list-table::
    :header-rows: 1

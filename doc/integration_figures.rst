@@ -1,9 +1,9 @@
-.. Generated from ECO trial of 728c004 on run D's routed design by: DAU_RUN="ECO trial of 728c004 on run D's routed design" DAU_DB=build/flow/results/ihp-sg13g2/dau/eco/6_final.odb DAU_SPEF_DIR=build/flow/signoff-final/parasitics python3 scripts/integration_figures.py
+.. Generated from run H, commit 9310043 by: DAU_RUN="run H, commit 9310043" DAU_DB=build/flow/results/ihp-sg13g2/dau/eco/6_final.odb DAU_SPEF_DIR=build/flow/signoff-final/parasitics python3 scripts/integration_figures.py
 
 Outline
 ~~~~~~~
 
-.. list-table:: Outline (ECO trial of 728c004 on run D's routed design)
+.. list-table:: Outline (run H, commit 9310043)
    :header-rows: 1
 
    * - Item
@@ -27,7 +27,7 @@ Signal pins
 
 Positions run along the edge from its south or west end, measured at pin centres.
 
-.. list-table:: Signal pins by edge and layer, 745 in all (ECO trial of 728c004 on run D's routed design)
+.. list-table:: Signal pins by edge and layer, 745 in all (run H, commit 9310043)
    :header-rows: 1
 
    * - Edge
@@ -118,7 +118,7 @@ Positions run along the edge from its south or west end, measured at pin centres
 Supply pins
 ~~~~~~~~~~~
 
-.. list-table:: Supply straps over the full die height (ECO trial of 728c004 on run D's routed design)
+.. list-table:: Supply straps over the full die height (run H, commit 9310043)
    :header-rows: 1
 
    * - Net
@@ -148,7 +148,7 @@ Clock insertion
 
 Arrivals are in ``func`` mode, counted from the clock pin with no driving cell on it, and taken midway between the early and the late arrival (5% derates) at each register's clock pin. Port registers are those that launch or capture a path from or to a data port, and their spread is given against the mean.
 
-.. list-table:: Clock insertion at the registers, ns (ECO trial of 728c004 on run D's routed design)
+.. list-table:: Clock insertion at the registers, ns (run H, commit 9310043)
    :header-rows: 1
 
    * - Clock
@@ -208,7 +208,7 @@ Arrivals are in ``func`` mode, counted from the clock pin with no driving cell o
      - 0.047
      - 33, -0.029 to +0.015
 
-.. list-table:: SRAM clock pins (A_CLK), arrival and, in brackets, lead on the mean register arrival, ns (ECO trial of 728c004 on run D's routed design)
+.. list-table:: SRAM clock pins (A_CLK), arrival and, in brackets, lead on the mean register arrival, ns (run H, commit 9310043)
    :header-rows: 1
 
    * - SRAM
@@ -243,7 +243,7 @@ Arrivals are in ``func`` mode, counted from the clock pin with no driving cell o
 Scan chains
 ~~~~~~~~~~~
 
-.. list-table:: Scan chains as stitched, 5,449 flops of 5,449 scan flops (ECO trial of 728c004 on run D's routed design)
+.. list-table:: Scan chains as stitched, 5,449 flops of 5,449 scan flops (run H, commit 9310043)
    :header-rows: 1
 
    * - Chain

@@ -15,15 +15,15 @@ each window, annotated on every pin; glitches are left out, since that
 simulation has no cell delays. ``scripts/power_ratio.py`` starts one power
 run a window on the final database (``build/power-WINDOW/``).
 
-The figures are from the final database of the trial of commit ``728c004``:
-the ECO stage of that commit on run D's routed design, which is the
-database that a clean ``make signoff`` of the same sources builds
-(``runs/signoff_F.rst``). Its views are the committed ones.
+The figures are from the final database of run H, the clean ``make
+signoff`` of commit ``9310043`` that made release 1.0
+(``runs/signoff_H.rst``). The trial of ``728c004`` on a copy of run D's
+routed design built the same database and read the same figures.
 
 Ratios
 ------
 
-.. list-table:: Power by window, trial of ``728c004``, final database
+.. list-table:: Power by window, run H, final database
    :header-rows: 1
 
    * - Window
@@ -56,7 +56,7 @@ design, read 43.19% and 3.82%.
 By group
 --------
 
-.. list-table:: Standard cells by group, mW (trial of ``728c004``, final database)
+.. list-table:: Standard cells by group, mW (run H, final database)
    :header-rows: 1
 
    * - Group
@@ -95,7 +95,7 @@ Leakage is 0.011 mW at the typical corner and 0.047 mW at the slow corner
 By unit
 -------
 
-.. list-table:: Standard cells and SRAMs by unit, mW (trial of ``728c004``, final database)
+.. list-table:: Standard cells and SRAMs by unit, mW (run H, final database)
    :header-rows: 1
 
    * - Unit
