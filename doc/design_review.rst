@@ -203,7 +203,7 @@ results measured so far follow the table. P7 and P8 were found by the runs.
        sizes up slow clock drivers and moves far hold cells to their loads
        (``flow/eco.tcl``, ``flow/useful_skew.tcl``).
      - ``runs/eco_stage.rst``, trials on run B's and run D's routed designs;
-       run F (``runs/signoff_F.rst``).
+       runs F and H (``runs/signoff_F.rst``, ``runs/signoff_H.rst``).
 
 Results so far
 --------------
@@ -266,10 +266,11 @@ Results so far
      - bench ``apb``
 
    * - P9
-     - Hashing at 43.38% of full load and idle at 3.89% on run B's final
-       database (46.92% and 4.40% in run e3-k). The tree draws 8.04, 1.17
-       and 4.51 mW in the three windows (12.96, 1.66 and 7.96). Still a
-       miss.
+     - Hashing at 43.29% of full load and idle at 3.82% on run H's final
+       database (43.38% and 3.89% in run B, 46.92% and 4.40% in run e3-k).
+       The tree draws 8.15, 1.15 and 4.68 mW in the workload, idle and hash
+       windows (run e3-k: 12.96, 1.66 and 7.96). Still a miss, pending with
+       three recorded attempts.
      - ``runs/power.rst``, ``doc/power.rst``
    * - P10
      - The fitted values read within 8 ps of sign-off at placement on run
@@ -288,7 +289,9 @@ Results so far
        ``make signoff`` of ``343b213``) passes hold (+0.008 ns), clocks,
        electrical and antenna, and misses setup by 0.148 ns in the hash
        schedule. The trial of ``728c004`` on the same routed design passes
-       setup (+0.040 ns) and hold (+0.008 ns); no clean run of it yet.
-     - ``runs/eco_stage.rst``, ``runs/signoff_F.rst``
+       setup (+0.040 ns) and hold (+0.008 ns), and run H (clean ``make
+       signoff`` of ``9310043``, with the stage of ``728c004``) built the
+       same database and read the same figures at sign-off.
+     - ``runs/eco_stage.rst``, ``runs/signoff_F.rst``, ``runs/signoff_H.rst``
 
 All bench figures are from the sign-off bench check of this commit's RTL.

@@ -11,3 +11,4 @@ Vicunex-DAU debug authentication unit
    power
    testbench
    design_review
+   release

@@ -384,6 +384,24 @@ committed; later runs name a commit.
      - -
      - -
      - -
+   * - H routed
+     - 1bfbca5, ``make signoff`` of 9310043 from a clean checkout (release 1.0)
+     - detailed route; the same database as F routed
+     - -0.561 (8)
+     - -17.39 (8)
+     - -0.118 (8)
+     - -
+     - 0 (6)
+     - -
+   * - H final
+     - as H routed, ECO stage of 728c004 (unchanged in 9310043)
+     - ECO stage, GDS, views, full sign-off, SIGNOFF PASS (``runs/signoff_H.rst``)
+     - +0.040 (7)
+     - 0 (7)
+     - +0.008 (7)
+     - -
+     - -
+     - -
    * - s3-a
      - 19:55, speed script, 33,865 cells
      - placement (own folder)
@@ -438,9 +456,9 @@ stage and sign-off in ``signoff``. Run e3-j and the trials of the tree's
 buffers are recorded in ``useful_skew``, and run e3-k in
 ``signoff_clean``.
 
-The pictures are from the trial of ``728c004`` (the commands of ``make
-images`` on its databases): the placed picture (``dau_placed.png``) after
-placement, which is run D's and run F's placement, the routed picture
+The pictures are from run H (the commands of ``make images`` on its
+databases; the trial of ``728c004`` gave the same pixels): the placed picture (``dau_placed.png``) after
+placement, which is run D's, run F's and run H's placement, the routed picture
 (``dau_routed.png``) after the ECO stage, and the unit map
 (``dau_units.png``, ``flow/image_units.tcl``) with the cells of the final
 database coloured by unit. The channel nets run along the channels on
@@ -467,3 +485,4 @@ Records
    signoff_B
    eco_stage
    signoff_F
+   signoff_H

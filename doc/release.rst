@@ -1,0 +1,105 @@
+Release 1.0
+===========
+
+Release 1.0 of ``dau_top`` is the commit tagged ``v1.0``. What the block is
+built from (the RTL, the constraints, the flow scripts, the ``Makefile``,
+``design.json`` and the view scripts) is the same there as in commit
+``9310043``; the commits between the two add run records, documents,
+pictures and ``runs/signoff.csv`` only. The last commit that changed what
+the views are built from is ``728c004``, which the views' headers name.
+The RTL is frozen at ``1bfbca5``.
+
+Run H made the release figures: ``make signoff`` in a fresh clone of
+``9310043`` with an empty build folder, on twelve threads, with no change to
+its checkout, followed in the same clone by ``signoff run signoff/dau.toml
+--release`` (``runs/signoff_H.rst``).
+
+What is signed off
+------------------
+
+``signoff run signoff/dau.toml --record`` of run H ended in **SIGNOFF
+PASS** with 30 checks passed, and ``signoff run signoff/dau.toml --release``
+after it in **SIGNOFF PASS** with 31 (its ``record`` check compares every
+figure with ``runs/signoff.csv``, and it plants the release-only fault too).
+Signed off are:
+
+- the RTL against the specification's testbench, its coverage and mutants,
+  and the netlist against the RTL (``bench``, ``coverage``, ``mutants``,
+  ``rtl``, ``equiv``, ``gatesim``);
+- timing in ``func`` and ``shift`` at the slow, typical and fast corners
+  with sign-off's own extraction: setup +0.040 ns at the slow corner, hold
+  +0.008 ns at the fast corner; clocks, port budgets, electrical limits,
+  constraints and exceptions;
+- the layout: placement and macros, the power grid and IR drop (0.19% worst,
+  against 3% a rail), routing, antennas, the kit's DRC deck, LVS, and the
+  frozen outline of 1,729.44 x 1,152.90 um;
+- the planted faults of ``signoff/dau.toml``, which show the project's own
+  checks failing on bad inputs, and the committed views, which equal the
+  rebuilt ones.
+
+The project's own checks on run H: no TopMetal2 shape, floorplan as
+specified, no unknown control output after reset, nine scan chains that
+flush with no enable rise on exit, 99.41% of flops behind clock gates, idle
+power 3.82% of full load.
+
+What stays open
+---------------
+
+- Hashing power is 43.29% of full load, against the specification's 40%
+  (``signoff/pending``, :doc:`power`). The hash unit's round registers and
+  the tree under their gates draw 12.53 mW of the window's 15.37 mW. Three
+  attempts are recorded in ``runs/power.rst``, the best 42.41% before the
+  ECO stage (run G, not merged). ``make signoff`` exits with an error
+  because of this check, while the sign-off command passes.
+
+Views
+-----
+
+``make views`` writes these into ``build/views/`` from the final database.
+The LEF, both Liberty files and both SDC files are also committed in
+``views/``, and the sign-off command's ``rebuilt`` check compares them with
+each rebuild. Run H gave these SHA-256 sums, the same as the trial of
+``728c004`` on a copy of run D's routed design, so a rebuild of this commit
+at twelve threads gives them again.
+
+.. code-block:: text
+
+   379a7e44f348c1ca0804fe6ed72e2cbdfb19c97a38c7f9627843c3950f042558  dau_func.sdc
+   0b33def60ffba312462f93b24c1ed25660bcc7cd42f0d2b272658f4e152948e3  dau_shift.sdc
+   4a1ee04a29eb4b55c5be6e8799ebeaf57297ccdfa1756c7de921ac1f09eafd7a  dau_top.gds
+   70fb9f55689dd67aa9fbcb695baeed8f96f8887623519a8abd864ca966e12557  dau_top.lef
+   646402c29b9dd78c78f916ba750b2f57baae5cc39318f06290365f5d4cff6326  dau_top.v
+   85fbd015bc2138897f0ace8a69baf57de4be3dcaa93472b67d6b4caa332fd0d8  dau_top_fast.lib
+   8b7dd526095c5f75d5e1fcab5a2f36236a8b1b24db146aeb212f13a6dc5a52aa  dau_top_fast.spef
+   1f7825e241f0d3724b50f71e650b9638b68e5c44a650227d1514bfcfc79dda65  dau_top_slow.lib
+   77dee02e9b66f02543fce5a35e7b1a9ebc68a8df75cf17fa8bf6928397e1d6e2  dau_top_slow.spef
+
+The GDS and SPEF carry no dates (:doc:`views`). The project commits no
+netlist, GDS or SPEF: the final netlist (8.7 MB), the GDS and both SPEF
+files are built by ``make views``, and their sums above identify them.
+
+Known weaknesses
+----------------
+
+- The timing margins are thin: setup +0.040 ns at the slow corner and hold
+  +0.008 ns at the fast corner. The last setup endpoints were closed by the
+  ECO stage, which sizes cells and delays the clock of single registers by
+  buffers (``runs/eco_stage.rst``). The flow's own estimate reaches
+  sign-off's figure only after that stage.
+- The clock tree's mean insertion for ``core_clk`` is 4.22 ns at the slow
+  corner, against an aim of about 2.5 ns, with balancing chains behind the
+  gates. A tree designed from the floorplan has not been built
+  (``runs/clock_tree.rst``). The chip balances its tree to this insertion
+  (:doc:`integration`).
+- The sign-off equivalence check proves all but 2 of 18,109 compare points;
+  ``u_mont.product_b0[15]`` and ``u_mont.q_next[15]`` rest on 20,000 random
+  cycles.
+- The kit's DRC deck does not check density or the SRAMs' insides, and LVS
+  treats the SRAMs as black boxes.
+- IR drop is static, with ideal supplies on every TopMetal1 supply pin. The
+  chip's own grid and pads come on top.
+- The power figures come from a simulation without cell delays, so glitch
+  power is left out.
+- Mutants 6 and 13 of the sign-off command's draw survive; neither can be
+  seen at the ports (:doc:`testbench`).
+- No silicon exists: every figure comes from the layout and its models.

@@ -10,71 +10,69 @@ and cross-trigger gates per domain, and filters the debug APB bus that
 passes through it. The core clock is 137 MHz (7.30 ns) and the register
 ring runs at 50 MHz, asynchronous to it.
 
-![Cells of the final layout by unit, with the six SRAMs (trial of 728c004)](runs/dau_units.png)
+![Cells of the final layout by unit, with the six SRAMs (run H)](runs/dau_units.png)
 
-**Status: not signed off, and release 1.0 is not cut.** Run F, `make signoff`
-from a clean checkout of commit `343b213` (`runs/signoff_F.rst`), ended in
-**SIGNOFF FAIL** (27 checks passed): it missed setup by 0.148 ns in the hash
-schedule, `rebuilt` was open (the views then committed were run B's), and
-`antenna` and `slack` also failed old pending rows under which nothing failed;
-hold, clocks, electrical, antennas, DRC, LVS and IR drop passed. Its ECO stage has since gained single-register skew (commit
-`728c004`): on the same routed design, which run F showed to be the database
-that a clean run builds, that stage passes setup (+0.040 ns) and hold
-(+0.008 ns) at sign-off (`runs/eco_stage.rst`). No clean run of `728c004` or
-later has been made. Hashing power is 43.19% of full load against 40%.
+**Status: signed off (SIGNOFF PASS), release 1.0, with one specification
+target missed.** Run H, `make signoff` from a clean checkout of commit
+`9310043` (`runs/signoff_H.rst`), ended in **SIGNOFF PASS** with 30 checks
+passed, in both modes, at every corner, in the frozen outline. Hashing power
+is 43.29% of full load against the specification's 40%: the project's own
+power check fails there, so `make signoff` exits with an error, and the miss
+stands in `signoff/pending`. Release notes: `doc/release.rst`.
 
 ## Targets and results
 
-Figures are from run F (commit `343b213`, clean `make signoff`) unless the
-source says otherwise; "trial" is the ECO stage of `728c004` on a copy of the
-same routed design, a development run whose views are the committed ones.
+Figures are from run H (commit `9310043`, clean `make signoff`, twelve
+threads) unless the source says otherwise.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at the slow corner (func), signed off | 7.30 ns, setup slack >= 0 | **-0.148 ns**, 7 endpoints (TNS -0.485 ns), a miss; trial +0.040 ns | sign-off `slack` |
-| Hold, every corner and mode | >= 0 | +0.008 ns (fast), +0.029 ns (typical), +0.037 ns (slow); trial +0.008 ns | sign-off `slack` |
+| Core clock at the slow corner (func), signed off | 7.30 ns, setup slack >= 0 | +0.040 ns | sign-off `slack` |
+| Hold, every corner and mode | >= 0 | +0.008 ns (fast), +0.028 ns (typical), +0.036 ns (slow) | sign-off `slack` |
 | 3,072-bit multiply x elements | <= 38,800 | 12,405 x 3 = 37,215 | bench `workload` |
 | Processing elements | 3 to 6 | 3 | bench `workload` |
 | Die outline, frozen | 1,993,000 to 1,994,000 um2 | 1,729.44 x 1,152.90 um, 1,993,871 um2 | sign-off `goals` |
 | Routing | Metal1 to Metal5, no overflow | global route 0 overflow, detailed route and ECO route 0 violations | flow logs, sign-off `routing` |
 | DRC (kit deck) | clean | pass (density and the SRAMs' insides are not checked by the deck) | sign-off `drc` |
-| LVS, antennas, IR drop (3% per rail) | pass | pass | sign-off `lvs`, `antenna`, `ir` |
+| LVS, antennas, IR drop (3% per rail) | pass | pass; IR drop 0.09% VDD, 0.19% VSS | sign-off `lvs`, `antenna`, `ir` |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | sign-off `electrical` |
-| Clock-pin slew at typical, port skew at port registers | <= 150 ps; 0.5 ns of the mean | pass; trial port registers -0.185 to +0.194 ns of the mean (slow) | sign-off `clocks`, `doc/integration_figures.rst` |
+| Clock-pin slew at typical, port skew at port registers | <= 150 ps; 0.5 ns of the mean | pass; port registers -0.185 to +0.194 ns of the mean (slow) | sign-off `clocks`, `doc/integration_figures.rst` |
 | Lock time, `LOCK` message and ring | <= 3 cycles | 1 core cycle, 2 ring cycles | bench `locks` |
 | Lock time, `test_mode` and core reset | at once | 0 cycles | bench `locks` |
 | APB filter latency | <= 3 added cycles | 3, also from idle | bench `apb`, `idle` |
 | Idle power / full load | <= 14% | 3.82% | `scripts/power_ratio.py` on the final database |
-| Hashing power / full load | <= 40% | **43.19%**, a miss; trial 43.29% | `scripts/power_ratio.py` on the final database |
+| Hashing power / full load | <= 40% | **43.29%**, a miss | `scripts/power_ratio.py` on the final database |
 | Flops behind clock gates | >= 92% | 99.41% (5,421 of 5,453) | `scripts/flop_gating.sh`, final netlist |
 | No TopMetal2 shape, scan chains shift clean, no X after reset, floorplan | own checks | 0 shapes; 9 chains flushed, no enable rise on exit; 0 unknown outputs; floorplan passes | `scripts/check_topmetal2.py`, `scripts/run_scan_sim.sh`, `scripts/run_xcheck.sh`, `scripts/check_floorplan.tcl` |
 | Bench coverage | 90% lines and branches | pass | sign-off `coverage` |
 | Mutants caught | 85% of the draw, 70% of control | pass (survivors 6 and 13, `doc/testbench.rst`) | sign-off `mutants` |
-| Clock insertion, `core_clk` mean (an aim, not a limit) | about 2.5 ns | trial 4.22 ns slow, 2.58 ns typical | `doc/integration_figures.rst` |
+| Hand-off views rebuilt | equal to `views/` | pass; all nine views have the sums of `doc/release.rst` | sign-off `rebuilt`, `runs/signoff_H.rst` |
+| Clock insertion, `core_clk` mean (an aim, not a limit) | about 2.5 ns | 4.22 ns slow, 2.58 ns typical | `doc/integration_figures.rst` |
 
 ## Closed and open
 
-Closed in run F: the RTL, bench, coverage and mutants, synthesis against its
-netlist (`equiv`, `rtl`, `gatesim`), placement and macros, the power grid, IR
-drop, antennas, routing, DRC, LVS, crossings and constraints, hold, clocks,
-electrical limits, idle power and flop gating. Run F's flow repeated run D's
-database file for file from synthesis to the routed design, and its ECO stage
-repeated the trial of the same commit figure for figure.
+Closed in run H: every check of the sign-off command (RTL, bench, coverage
+and mutants, synthesis against its netlist, placement and macros, power
+grid, IR drop, antennas, routing, DRC, LVS, crossings and constraints,
+setup and hold in both modes at every corner, clocks, electrical limits,
+the frozen outline, the planted faults and the rebuilt views), idle power
+and flop gating. Run H's flow repeated run F's databases file for file from
+synthesis to the routed design, and its ECO stage built the same database
+as the trial of `728c004` on run D's routed design.
 
 Open:
 
-- setup in run F, -0.148 ns in the hash schedule. The ECO stage of `728c004`
-  skews the nine registers that sizing leaves short and passes setup and hold
-  on the same routed design; a clean `make signoff` of this commit must show
-  it, and reproduce the committed views for `rebuilt`
-  (`runs/eco_stage.rst`);
-- hashing power, 43.19% against 40% (`signoff/pending`): the hash unit's
-  round registers and their tree draw 35% of full load by themselves; three
-  attempts are recorded in `runs/power.rst`, the best 42.41% before the ECO
-  stage (run G, not merged). The tree's balancing chains draw 1.34 mW of the
-  hash window, and without them the ratio would read about 39.8%;
+- hashing power, 43.29% against 40% (`signoff/pending`): the hash unit's
+  round registers and the tree under their gates draw 12.53 mW of the
+  window's 15.37 mW (`doc/power.rst`); three attempts are recorded in
+  `runs/power.rst`, the best 42.41% before the ECO stage (run G, not
+  merged). The tree's balancing chains draw 1.34 mW of the hash window
+  (run B), and without them the ratio would read about 39.8%;
 - the tree's mean insertion, 4.22 ns at the slow corner against an aim of
-  about 2.5 ns (`runs/clock_tree.rst`).
+  about 2.5 ns; a tree designed from the floorplan has not been built
+  (`runs/clock_tree.rst`);
+- thin margins: setup +0.040 ns and hold +0.008 ns, reached by the ECO
+  stage's sizing and single-register skew (`runs/eco_stage.rst`).
 
 Mutants 6 and 13 survive and cannot be seen at the ports
 (`doc/testbench.rst`).
@@ -112,7 +110,7 @@ Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make images`, `make integration DAU_RUN=...` | the layout pictures in `runs/`, and the integration figures in `doc/integration_figures.rst` |
 
 The flow runs on twelve threads. `doc/` holds the specification, interface,
-integration notes, views, power figures, testbench and design review;
+integration notes, views, power figures, testbench, design review and release notes;
 `runs/` holds the run table (`runs/README.rst`), the run records and the
-pictures; `views/` holds the committed hand-off views of the ECO trial of `728c004`, which
-sign-off compares with each rebuild.
+pictures; `views/` holds the committed hand-off views of release 1.0 (run H),
+which sign-off compares with each rebuild.
