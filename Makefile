@@ -103,7 +103,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/pins.tcl flow/scan_stitc
 # Clock tree, with the SRAM branch advanced and timing repaired
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/clock_root.tcl flow/post_cts.tcl flow/useful_skew.tcl flow/stack_nets.tcl $(SDC) $(SETTINGS)/cts.txt
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/clock_root.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/useful_skew.tcl flow/stack_nets.tcl $(SDC) $(SETTINGS)/cts.txt
 	$(ORFS) do-cts
 
 clock-report: $(RESULTS)/4_cts.odb flow/clock_report.tcl

@@ -76,6 +76,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4} -root_buf sg13g2_buf_4 \
     -sink_clustering_buffer sg13g2_buf_4
+# The core_clk tree above the gates is built by flow/clock_tree.tcl; the trunk from the
+# pin to the band's centre has a buf_16 every 440 um at most (runs/clock_tree.rst)
+export DAU_TRUNK_STEP = 440
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DAU_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(DAU_FLOW)/post_cts.tcl

@@ -1,5 +1,9 @@
 # Timing repair after the clock tree
 
+# The tree builder moved the gate drivers of flow/clock_tree.tcl to their nets' sinks
+dau_ct::restore
+detailed_placement
+
 # The tree's buffers left in the wrapper channels stay there, and every clock net that
 # enters or leaves a channel gets a buffer beyond a stack end
 source $::env(DAU_FLOW)/stack_nets.tcl

@@ -20,4 +20,10 @@ puts "pre_cts: $freed channel buffers free for legalization"
 source $::env(DAU_FLOW)/clock_root.tcl
 dau_root_buffer core_clk sg13g2_buf_16
 dau_root_buffer ring_clk sg13g2_buf_8
+
+# The core_clk tree from the floorplan, and the tree builder only below its drivers
+source $::env(DAU_FLOW)/clock_tree.tcl
+dau_clock_tree core_clk
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) \
+    [list -clk_nets [concat $dau_ct::cts_nets [dau_ct::stock_nets ring_clk]]]]
 detailed_placement

@@ -38,7 +38,8 @@ proc dau_branch_sinks {net} {
 }
 
 # Branches: each clock gate that drives registers only, and each register tree that
-# the tree builder hung below a gate beside its macros and gates (clkbuf_regs_*)
+# the tree builder hung below a gate beside its macros and gates (clkbuf_regs_*), and
+# each register cluster of flow/clock_tree.tcl (ct_reg_*, ct_tap_*_regs)
 proc dau_skew_branches {} {
     set branches {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -46,7 +47,7 @@ proc dau_skew_branches {} {
         if {[string match sg13g2_slgcp* $master]} {
             set entry [$inst findITerm CLK]
             set net [[$inst findITerm GCLK] getNet]
-        } elseif {[string match clkbuf_regs_* [$inst getName]]} {
+        } elseif {[regexp {^(clkbuf_regs_|ct_reg_|ct_tap_.*_regs)} [$inst getName]]} {
             set entry [$inst findITerm A]
             set net [[$inst findITerm X] getNet]
         } else {
