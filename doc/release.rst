@@ -1,10 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``dau_top`` is the commit tagged ``v1.0``. What the block is
-built from (the RTL, the constraints, the flow scripts, the ``Makefile``,
-``design.json`` and the view scripts) is the same there as in commit
-``9310043``; the commits between the two add run records, documents,
+Release 1.0 of ``dau_top`` is built from commit ``9310043`` and recorded by
+commit ``25caf6a``. What the block is built from (the RTL, the constraints,
+the flow scripts, the ``Makefile``, ``design.json`` and the view scripts) is
+the same in both; the commits between the two add run records, documents,
 pictures and ``runs/signoff.csv`` only. The last commit that changed what
 the views are built from is ``728c004``, which the views' headers name.
 The RTL is frozen at ``1bfbca5``.

@@ -6,13 +6,18 @@
 #     the middle of the band between the two SRAM stacks, to the band's centre;
 #   - a spine along the band's middle line, a binary tree of strong buffers whose
 #     taps lie at equal wire distance from the centre (a one-dimensional H-tree);
-#   - every gate on core_clk placed at the centroid of its own loads, with a placed
-#     driver beside its output, and tapped from the nearest spine tap; the registers
-#     that core_clk clocks directly get one cluster driver a tap;
-#   - the tree builder only below the gate drivers and cluster drivers, one net at a
-#     time (clock_tree_synthesis -clk_nets), where it clusters registers by eight.
-# The SRAM clock pins sit behind one gate and the registers mostly behind two, so the
-# SRAM pins lead the registers by construction, from the same taps.
+#   - every gate placed at the centroid of its own loads, with a placed driver beside
+#     its output; a gate that clocks further gates feeds them in compact groups of at
+#     most eight, each from a buffer at the group's centroid;
+#   - the units' root gates (those that clock further gates) from the trunk's end, the
+#     other gates on core_clk and the SRAM branch from the nearest spine tap, and the
+#     registers that core_clk clocks directly from one cluster driver a tap;
+#   - below every driver, a register tree built by grouping: compact groups of at most
+#     eight sinks, a buffer at each group's centroid, and so on up, so that every
+#     register of a branch is equally deep and no buffer drives more than eight loads.
+# The SRAM clock pins sit behind one gate and most registers behind two, and their gate
+# hangs from a later tap than the root gates, so the SRAM pins lead the registers by
+# construction. The tree builder (clock_tree_synthesis) builds ring_clk only.
 #
 # Every object is found by query: the clock port, the clock gates (cells with a GCLK
 # pin), the SRAM clock pins (pins of block instances) and the register clock pins.
@@ -412,45 +417,33 @@ proc dau_clock_tree {clock} {
     set quarter [expr {($bx1 - $bx0) / 4}]
     set eighth [expr {$quarter / 2}]
     set taps {}
-    set arms {}
     foreach {side dx} {w -1 e 1} {
         set ax [expr {$cx + $dx * $quarter}]
         set arm [dau_ct::branch $centre ct_spine_$side $strong $ax $cy]
-        lappend arms [list $arm $ax $cy]
         foreach {part ddx} {w -1 e 1} {
             set x [expr {$cx + $dx * $quarter + $ddx * $eighth}]
             lappend taps [list ct_tap_$side$part $x $cy $arm]
         }
     }
 
-    # A unit's root gate clocks further gates, so it takes the shorter tap at the nearer
-    # arm of the spine, one buffer and an eighth of the band ahead of the end taps
+    # A unit's root gate clocks further gates, two gate stages and a group buffer above
+    # its registers, so it takes the shortest tap: the trunk's end at the band's centre,
+    # where the spine starts
     set spine_gates {}
     foreach iterm $gates {
         set inst [$iterm getInst]
         set nested 0
         foreach load [dau_ct::loads [[[dau_ct::driver_of $inst] findITerm X] getNet]] {
-            set below [$load getInst]
-            if {[string match ct_grp_* [$below getName]]} {
+            if {[string match ct_grp_* [[$load getInst] getName]]} {
                 set nested 1
             }
         }
-        if {!$nested} {
+        if {$nested} {
+            $iterm connect $centre
+            puts "clock_tree: [$inst getName] from the trunk's end"
+        } else {
             lappend spine_gates $iterm
-            continue
         }
-        lassign [dau_ct::position $iterm] x y
-        set best ""
-        foreach arm $arms {
-            lassign $arm net ax ay
-            set d [expr {abs($x - $ax) + abs($y - $ay)}]
-            if {$best eq "" || $d < $distance} {
-                set best $net
-                set distance $d
-            }
-        }
-        $iterm connect $best
-        puts [format "clock_tree: %s from the spine's arm %s" [$inst getName] [$best getName]]
     }
 
     # Each gate and register to its nearest tap

@@ -2,8 +2,10 @@
 #
 # The tree builder balances every gated branch to one latency. Where the worst path into
 # a branch is short of time and the worst path out of it has time to spare, its clock
-# is moved later by buffers in front of its gate, and in the opposite case earlier, by
-# tapping the balancing chain in front of it further up. Hold is repaired afterwards.
+# is moved later by buffers behind its gate where the enable has slack to spare, else in
+# front of the gate or of a register cluster's driver,
+# and in the opposite case earlier, by tapping the balancing chain in front of it further
+# up where the tree builder left one. Hold is repaired afterwards.
 
 set ::dau_skew_buffer sg13g2_buf_2
 set ::dau_skew_step 0.10
@@ -104,13 +106,17 @@ proc dau_iterm_pin {iterm} {
     get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-# Delay a branch by buffers in front of its entry pin
-proc dau_delay_branch {entry count} {
+# Delay a branch by buffers in front of its entry pin. With behind = 1 and a clock gate
+# as the entry, the buffers go behind the gate instead, between its output and its
+# loads, so that they switch only in the cycles in which the gate is open. The registers'
+# clock moves the same, but the gate's own clock does not, so its enable gains nothing.
+proc dau_delay_branch {entry count {behind 0}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::dau_skew_buffer]
-    lassign [[$entry getInst] getLocation] x y
+    set gate [$entry getInst]
+    lassign [$gate getLocation] x y
+    set behind [expr {$behind && [$gate findITerm GCLK] ne "NULL" && [[$gate findITerm GCLK] getNet] ne "NULL"}]
     for {set i 0} {$i < $count} {incr i} {
-        set net [$entry getNet]
         # Names left free by an earlier run of this step on the same design
         set name "skew_[incr ::dau_skew_count]"
         while {[$block findInst ${name}_buf] ne "NULL" || [$block findNet ${name}_clk] ne "NULL"} {
@@ -119,10 +125,21 @@ proc dau_delay_branch {entry count} {
         set buffer [odb::dbInst_create $block $master ${name}_buf]
         set delayed [odb::dbNet_create $block ${name}_clk]
         $delayed setSigType CLOCK
-        $entry disconnect
+        if {$behind} {
+            set net [[$gate findITerm GCLK] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $delayed
+                }
+            }
+        } else {
+            set net [$entry getNet]
+            $entry disconnect
+            $entry connect $delayed
+        }
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $delayed
-        $entry connect $delayed
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
     }
@@ -230,9 +247,15 @@ proc dau_useful_skew {pass} {
             if {$count < 1} {
                 continue
             }
-            dau_delay_branch $entry $count
-            puts [format "useful_skew: pass %d, %-50s %3d registers, in %6.3f out %6.3f hold %6.3f: %d buffers later" \
-                $pass $name [llength $registers] $in $out $hold $count]
+            # Behind the gate where its enable keeps the slack that the move would have given
+            set behind 0
+            set enable [get_pins -quiet $name/GATE]
+            if {$enable ne "" && [get_property $enable slack_max] > $count * $::dau_skew_step + 0.10} {
+                set behind 1
+            }
+            dau_delay_branch $entry $count $behind
+            puts [format "useful_skew: pass %d, %-50s %3d registers, in %6.3f out %6.3f hold %6.3f: %d buffers later%s" \
+                $pass $name [llength $registers] $in $out $hold $count [expr {$behind ? ", behind the gate" : ""}]]
             incr moved
         } elseif {$shift < -0.05} {
             set reached [dau_advance_branch $entry [expr {-$shift}]]
@@ -246,10 +269,11 @@ proc dau_useful_skew {pass} {
     return $moved
 }
 
-# Sign-off holds port registers within 0.5 ns of their mean arrival at the slow corner,
-# and the port budgets count from that mean. A branch that holds port registers and sits
-# more than 0.3 ns off the mean is moved toward it: a late one up its balancing chain, an
-# early one by buffers in front of its entry.
+# Sign-off holds port registers within 0.5 ns of the mean arrival (with macros), and the
+# port budgets count from the register nearest the mean arrival of all of the clock's
+# registers. A branch that holds port registers and sits more than 0.3 ns off that mean
+# is moved toward it: a late one up its balancing chain, an early one by buffers in front
+# of its entry.
 set ::dau_port_window 0.30
 
 proc dau_center_port_branches {pass} {
@@ -258,20 +282,25 @@ proc dau_center_port_branches {pass} {
     set arrivals [dict create]
     set domains [dict create]
     set sums [dict create]
+    set counts [dict create]
     foreach pin [get_pins -hierarchical */CLK] {
-        set name [string map {\\ {}} [get_full_name [$pin instance]]]
-        if {![dict exists $ports $name]} {
+        set cell [[$pin instance] liberty_cell]
+        if {$cell eq "" || ![regexp {^sg13g2_s?df} [get_name $cell]]} {
             continue
         }
+        set name [string map {\\ {}} [get_full_name [$pin instance]]]
         set clocks [get_property $pin clocks]
         if {[llength $clocks] != 1} {
             error "useful_skew: [get_full_name $pin] has [llength $clocks] clocks"
         }
         set clock [get_name [lindex $clocks 0]]
         set arrival [get_property $pin arrival_max_rise]
-        dict set arrivals $name $arrival
-        dict set domains $name $clock
         dict lappend sums $clock $arrival
+        if {[dict exists $ports $name]} {
+            dict set arrivals $name $arrival
+            dict set domains $name $clock
+            dict incr counts $clock
+        }
     }
     if {[dict size $arrivals] == 0} {
         error "useful_skew: no port registers with a clock pin"
@@ -279,8 +308,9 @@ proc dau_center_port_branches {pass} {
     set means [dict create]
     dict for {clock values} $sums {
         dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        puts [format "useful_skew: pass %d, %s, %d port registers, mean arrival %.3f ns" \
-            $pass $clock [llength $values] [dict get $means $clock]]
+        puts [format "useful_skew: pass %d, %s, %d registers, %d on port paths, mean arrival %.3f ns" \
+            $pass $clock [llength $values] [expr {[dict exists $counts $clock] ? [dict get $counts $clock] : 0}] \
+            [dict get $means $clock]]
     }
 
     set moved 0

@@ -17,7 +17,7 @@ target missed.** Run H, `make signoff` from a clean checkout of commit
 `9310043` (`runs/signoff_H.rst`), ended in **SIGNOFF PASS** with 30 checks
 passed, in both modes, at every corner, in the frozen outline, and
 `signoff run signoff/dau.toml --release` after it in **SIGNOFF PASS** with 31
-checks passed (release 1.0, tag `v1.0`). Hashing power
+checks passed (release 1.0: built from commit `9310043`, recorded by commit `25caf6a`). Hashing power
 is 43.29% of full load against the specification's 40%: the project's own
 power check fails there, so `make signoff` exits with an error, and the miss
 stands in `signoff/pending`. Release notes: `doc/release.rst`.
