@@ -10,14 +10,14 @@
 #     its output; a gate that clocks further gates feeds them in compact groups of at
 #     most eight, each from a buffer at the group's centroid;
 #   - the units' root gates (those that clock further gates) from the trunk's end, the
-#     other gates on core_clk and the SRAM branch from the nearest spine tap, and the
-#     registers that core_clk clocks directly from one cluster driver a tap;
+#     SRAM gate from the nearer arm of the spine, the other gates on core_clk from the
+#     nearest spine tap, and the registers that core_clk clocks directly from one
+#     cluster driver a tap; each SRAM clock pin from a buffer beside it;
 #   - below every driver, a register tree built by grouping: compact groups of at most
 #     eight sinks, a buffer at each group's centroid, and so on up, so that every
 #     register of a branch is equally deep and no buffer drives more than eight loads.
-# The SRAM clock pins sit behind one gate and most registers behind two, and their gate
-# hangs from a later tap than the root gates, so the SRAM pins lead the registers by
-# construction. The tree builder (clock_tree_synthesis) builds ring_clk only.
+# The SRAM clock pins sit behind one gate and two buffers and most registers behind two
+# gates and at least four buffers, so the SRAM pins lead the registers by construction. The tree builder (clock_tree_synthesis) builds ring_clk only.
 #
 # Every object is found by query: the clock port, the clock gates (cells with a GCLK
 # pin), the SRAM clock pins (pins of block instances) and the register clock pins.
@@ -199,7 +199,20 @@ proc dau_ct::gate {gate} {
         }
         set driver [dau_ct::drive $out $loads $name $master [expr {$x + $width}] $y]
         dau_ct::keep $driver $gate
-        lappend dau_ct::cts_nets [[[$driver findITerm X] getNet] getName]
+        if {$master eq "sg13g2_buf_8"} {
+            lappend dau_ct::cts_nets [[[$driver findITerm X] getNet] getName]
+            return
+        }
+        # An SRAM clock pin gets a buffer of its own beside it, so that no long wire ends
+        # on the macro's pin (whose antenna ratio the wire would break) and its slew is
+        # set by a short net
+        set net [[$driver findITerm X] getNet]
+        foreach iterm [dau_ct::loads $net] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lassign [dau_ct::position $iterm] px py
+                dau_ct::drive $net [list $iterm] [dau_ct::name ct_sram] sg13g2_buf_8 $px $py
+            }
+        }
         return
     }
     set driver [dau_ct::drive $out $loads $name sg13g2_buf_16 [expr {$x + $width}] $y]
@@ -417,9 +430,11 @@ proc dau_clock_tree {clock} {
     set quarter [expr {($bx1 - $bx0) / 4}]
     set eighth [expr {$quarter / 2}]
     set taps {}
+    set arms {}
     foreach {side dx} {w -1 e 1} {
         set ax [expr {$cx + $dx * $quarter}]
         set arm [dau_ct::branch $centre ct_spine_$side $strong $ax $cy]
+        lappend arms [list $arm $ax $cy]
         foreach {part ddx} {w -1 e 1} {
             set x [expr {$cx + $dx * $quarter + $ddx * $eighth}]
             lappend taps [list ct_tap_$side$part $x $cy $arm]
@@ -438,9 +453,30 @@ proc dau_clock_tree {clock} {
                 set nested 1
             }
         }
+        set sram 0
+        foreach load [dau_ct::loads [[[dau_ct::driver_of $inst] findITerm X] getNet]] {
+            if {[string match ct_sram_* [[$load getInst] getName]]} {
+                set sram 1
+            }
+        }
         if {$nested} {
             $iterm connect $centre
             puts "clock_tree: [$inst getName] from the trunk's end"
+        } elseif {$sram} {
+            # The SRAM gate from the nearer arm: its branch is one gate and two buffers
+            # deep, against two gates and at least four buffers to most registers
+            lassign [dau_ct::position $iterm] x y
+            set best ""
+            foreach arm $arms {
+                lassign $arm net ax ay
+                set d [expr {abs($x - $ax) + abs($y - $ay)}]
+                if {$best eq "" || $d < $distance} {
+                    set best $net
+                    set distance $d
+                }
+            }
+            $iterm connect $best
+            puts "clock_tree: [$inst getName] from the spine's arm [$best getName]"
         } else {
             lappend spine_gates $iterm
         }

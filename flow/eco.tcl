@@ -519,13 +519,21 @@ dau_legalize
 check_placement
 puts "eco: [dau_estimate_changed] changed nets estimated after legalisation"
 report_slack "round 1,"
-# Useful skew for single registers: a register whose data pin has less than 0.05 ns of
-# setup slack after sizing, whose output has the time to spare and whose data hold allows
-# it, gets its clock later by buffers in front of its clock pin, placed at the register.
+# Useful skew for single registers: a register whose data pin has setup slack below the
+# stage's target after sizing, whose output has the time to spare and whose data hold
+# allows it, gets its clock later by buffers in front of its clock pin, placed at the
+# register.
 # Sizing left 16 endpoints of the hash schedule (u_hash/u_sha256/word_q) at -0.164 ns on
 # run D's routed design, where the branch-level skew has no room: the schedule bank of 191
 # registers launches and captures the same paths. Port registers stay at the mean arrival.
 set ::dau_register_skew_count 0
+# The ECO stage aims past the 0.05 ns that it once stopped at: sign-off's own extraction of
+# the patched nets read 0.018 to 0.024 ns worse than this stage's estimate (runs H and T1)
+set ::dau_eco_setup_target 0.08
+# One skew buffer (sg13g2_buf_2 at the register) delays its clock by about 0.075 ns at the
+# slow corner on sign-off's extraction; with the nominal 0.10 ns, a register 0.05 ns short
+# of balance was left as it was (run T1, u_hash/u_sha256/e[31])
+set ::dau_register_skew_step 0.075
 proc dau_register_skew {pass} {
     global block
     set ports [dau_port_registers]
@@ -536,7 +544,7 @@ proc dau_register_skew {pass} {
     # Endpoint names first: a timing query between the paths found and their reading
     # stopped the timer (an assertion in its graph)
     set endpoints {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.05] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $::dau_eco_setup_target] {
         lappend endpoints [get_full_name [get_property $path endpoint]]
     }
     foreach endpoint $endpoints {
@@ -567,7 +575,7 @@ proc dau_register_skew {pass} {
         # Only as far as the data pin needs, with 0.15 ns of margin, so that hold repair has
         # little to undo
         set shift [expr {min($::dau_skew_limit, ($out - $in) / 2.0, $hold + 0.05, 0.15 - $in)}]
-        set count [expr {int(round($shift / $::dau_skew_step))}]
+        set count [expr {int(round($shift / $::dau_register_skew_step))}]
         if {$count < 1} {
             puts [format "eco: register skew pass %d, %-50s in %6.3f out %6.3f hold %6.3f: no room" $pass $name $in $out $hold]
             continue
@@ -587,10 +595,10 @@ proc dau_register_skew {pass} {
 }
 
 for {set round 2} {$round <= 5} {incr round} {
-    if {[sta::worst_slack -max] >= 0.05 && [sta::worst_slack -min] >= 0.02} {
+    if {[sta::worst_slack -max] >= $::dau_eco_setup_target && [sta::worst_slack -min] >= 0.02} {
         break
     }
-    if {[sta::worst_slack -max] < 0.05 && [dau_register_skew $round]} {
+    if {[sta::worst_slack -max] < $::dau_eco_setup_target && [dau_register_skew $round]} {
         dau_estimate_changed
         report_slack "round $round register skew,"
     }
