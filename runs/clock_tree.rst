@@ -186,3 +186,213 @@ which drives the wire to its subtree's root at about 0.45 ns of slew. A tree
 built to the floorplan (a trunk to the band's centre, root gates at their
 registers with a strong buffer beside each, and balance by structure rather
 than by delay chains) was not built in this run.
+
+The designed tree (release 1.1)
+-------------------------------
+
+``flow/clock_tree.tcl`` builds the ``core_clk`` tree from the floorplan in
+``PRE_CTS_TCL``, and the tree builder now builds ``ring_clk`` alone. Every
+object is found by query (the clock port, the cells with a ``GCLK`` pin, the
+pins of block instances, the register clock pins). From the port to the
+registers:
+
+- the port's ``buf_16`` at the south pin (``flow/clock_root.tcl``, as
+  before);
+- a trunk of ``buf_16`` at most 440 um apart (``DAU_TRUNK_STEP``), north
+  along the pin's column and east along the middle of the band between the
+  two SRAM stacks, to the band's centre at (865, 576) um: four buffers, 330 um
+  apart, over 1,321 um;
+- a spine along the band's middle line: two ``buf_16`` arms a quarter of the
+  core's width either side of the centre, each with two ``buf_16`` taps an
+  eighth further out, at x = 231, 654, 1,076 and 1,498 um, so that every tap
+  is the same wire length and the same two buffers from the centre;
+- every clock gate moved to the centroid of its own loads, deepest first,
+  with a driver beside its output (``buf_8``; ``buf_16`` where it drives
+  SRAMs or further gates). A gate that clocks further gates feeds them in
+  compact groups of at most eight, each from a buffer at the group's
+  centroid (``buf_8``, ``buf_16`` where the group spans more than 300 um);
+- the three root gates that clock further gates (``u_hash_icg``,
+  ``u_mont_icg``, ``u_seq_icg``) from the trunk's end, the SRAM gate
+  (``u_mem_icg``) from the nearer arm of the spine, and the other gates on
+  ``core_clk`` (the APB filter's, the domain's, the register file's and the
+  mailbox input's) from the nearest spine tap; the registers that
+  ``core_clk`` clocks directly from one cluster driver a tap;
+- a ``buf_8`` beside each SRAM clock pin, driven from the SRAM gate's
+  ``buf_16`` (from commit ``301b1b8``; see run T1 below);
+- below every driver, a register tree built by grouping: the sinks in
+  compact groups of at most eight, halving the longer side of their bounding
+  box, a buffer at each group's centroid (``buf_4``, or ``buf_8`` where the
+  group spans more than 100 um), and those buffers grouped the same way
+  until at most eight remain on the driver. Every register of a branch is
+  equally deep, and no buffer drives more than the fanout limit of eight.
+
+The SRAM clock pins sit behind one gate and two buffers, and most registers
+behind two gates and at least four buffers, so the SRAM pins lead the
+registers by construction; the walk up the balancing chain in
+``flow/post_cts.tcl`` finds no chain and leaves them. The tree builder moves the driver of every net that it is given, so it
+is given none of these nets, and ``flow/post_cts.tcl`` first puts any gate
+driver that legalization moved more than 20 um back beside its gate.
+
+Two steps of ``flow/useful_skew.tcl`` changed with the tree. Port branches
+are now centred on the mean arrival of all of the clock's registers, the
+reference of the port budgets (``at_mean_arrival`` in the sign-off SDC
+helpers), where they were centred on the mean of the port registers; with
+the stock tree the two means were the same. And a useful-skew move that
+delays a gate's registers puts its ``buf_2`` cells behind the gate, between
+its output and its driver, where the gate's enable has the slack that the
+move would have given it, so that they switch only while the gate is open
+(0.14 mW of the hash window on the estimate below, against 0.34 mW in front
+of the gates in trial T-c).
+
+Trials at the tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trial ran the flow's tree stage (``do-cts``, with ``flow/post_cts.tcl``
+and its repair) on run H's placement (``3_place.odb`` of release 1.0), in a
+build folder of its own. Runs T1 and T2 built the same placement, and their
+tree-stage databases are the ones of T-e and T-f (T1's ``4_1_cts.odb`` has
+the same SHA-1 as T-e's, both at twelve threads; T-f is T2's own database).
+Insertion is from ``flow/clock_report.tcl`` (slow
+corner, the fitted wire values, placement parasitics); power from
+``scripts/tree_power.tcl``, which annotates the activity of run H's power
+runs (``power-hash``, ``power-workload``, ``power-idle``) by pin name and
+gives every tree buffer that those databases did not have the activity of
+the net that drives it, at the typical corner with placement parasitics.
+Slack is the flow's own after the tree stage's repair (both corners, flow
+SDC).
+
+.. list-table:: Tree-stage trials on run H's placement
+   :header-rows: 1
+
+   * - Trial
+     - What changed
+     - ``core_clk`` insertion, slow (ns)
+     - Clock buffers
+     - Hash / workload (mW)
+     - Hash share
+     - Setup / hold (ns)
+   * - release 1.0's tree (run H)
+     - stock tree builder, ``buf_2`` and ``buf_4``
+     - 4.34 / 5.03 / 5.84
+     - 2,385
+     - 15.16 / 35.55
+     - 42.64%
+     - -0.02 / +0.01
+   * - T-a
+     - trunk, spine and gate drivers; the tree builder for each driver's
+       net (``-clk_nets``)
+     - 3.16 mean (before repair)
+     - 2,336
+     - 14.53 / 34.64
+     - 41.93%
+     - -0.41 / -0.02
+   * - T-b
+     - register trees by grouping in place of the tree builder
+     - 1.43 / 2.81 / 3.15 (before repair)
+     - 887
+     - 13.08 / 31.72 (before repair)
+     - 41.22%
+     - not repaired
+   * - T-c
+     - root gates from the spine's arms
+     - 2.59 mean (before repair)
+     - 993
+     - 13.51 / 32.35
+     - 41.77%
+     - -0.03 / +0.01
+   * - T-d
+     - buffer sizes by span; useful-skew cells behind gates
+     - 2.53 mean (before repair)
+     - -
+     - -
+     - -
+     - -0.23 / -0.03
+   * - T-e (run T1's tree, ``534be3f``)
+     - root gates from the trunk's end; port branches centred on the mean
+       of all registers
+     - 1.39 / 2.47 / 3.18
+     - 1,026
+     - 13.56 / 33.00
+     - 41.10%
+     - -0.03 / -0.03
+   * - T-f (run T2's tree, ``301b1b8``)
+     - a ``buf_8`` beside each SRAM clock pin, the SRAM gate from the
+       spine's arm
+     - 1.39 / 2.47 / 3.18
+     - 1,032
+     - 13.57 / 33.08
+     - 41.04%
+     - -0.03 / -0.03
+   * - T-g (trial only)
+     - T-f with each leaf gate beside its group's buffer
+     - 1.39 / 2.43 / 2.90
+     - -
+     - 13.48 / 32.96
+     - 40.88%
+     - +0.02 / +0.01
+
+T-a showed what the tree builder costs below the drivers: with each net
+given to it alone it still built binary trees of ``buf_4`` every 100 um,
+1,776 of its own buffers for 5,389 registers, and 0.6 to 1.1 ns from a
+driver to the leaf gates below a root gate. Grouping by eight (T-b) needs
+720 leaf buffers and takes the mean insertion below 2.9 ns. In T-d the
+ports' capture registers sat 0.7 to 1.1 ns ahead of the mean of all
+registers (the one-level gates and the ungated registers are two gate stages
+shallower than the hashing and multiplier registers), and the flow SDC's
+port budgets, which count from the register nearest that mean, read -0.75
+ns on the mailbox response path; T-e centres those branches on that mean
+(about 40 ``buf_2`` in front of ten port branches).
+
+The insertion figures marked "before repair" come from the same tree built
+without the tree stage's repair and skew steps (the tree and legalization
+only), which move the mean by a few tens of ps.
+
+Tree buffers of T-e against release 1.0's tree, same placement and estimate
+(mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Release 1.0's tree
+     - T-e
+   * - ``workload``
+     - 8.39
+     - 6.04
+   * - ``hash``
+     - 4.46
+     - 2.93
+   * - ``idle``
+     - 1.20 (total 1.40)
+     - 0.73 (total 0.93)
+
+.. list-table:: Clock buffers by kind after the tree stage
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.0's tree
+     - T-e
+   * - trunk, spine and taps (``buf_16``)
+     - port buffer only
+     - 1 + 4 + 2 + 4
+   * - gate drivers (``buf_8``, ``buf_16``)
+     - -
+     - 102, 4
+   * - group buffers for leaf gates (``buf_8``, ``buf_16``)
+     - -
+     - 4, 9
+   * - register-tree buffers (``buf_4``, ``buf_8``, ``buf_16``)
+     - 1,928 ``buf_4`` (tree builder, leaves included)
+     - 377, 343, 7 (by grouping), 3 cluster drivers
+   * - balancing delay buffers
+     - 214 ``buf_4``
+     - none
+   * - useful-skew and port-centring ``buf_2``
+     - 66
+     - 127
+   * - channel buffers beyond the SRAM stacks (``buf_8``)
+     - 17
+     - 12
+   * - ``ring_clk`` (tree builder)
+     - counted above
+     - 18 ``buf_4``

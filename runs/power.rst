@@ -406,3 +406,58 @@ at full load. Without them the ratio would read 13.52 of 33.99 mW, 39.8%,
 so a tree balanced by structure, with the hash unit's gates placed for
 equal insertion, would give about as much as all of the register gating
 above.
+
+Release 1.1: the designed clock tree
+------------------------------------
+
+The clock tree designed from the floorplan (``flow/clock_tree.tcl``,
+``runs/clock_tree.rst``) is the first of the new attempts on the hashing
+share. It was judged at the tree stage on run H's placement with
+``scripts/tree_power.tcl``, which annotates the activity of run H's power
+runs by pin name, gives every tree buffer that run H did not have the
+activity of the net that drives it, and adds up the typical corner with
+placement parasitics. On release 1.0's tree that estimate read 42.64%, and
+sign-off's power check on run H's final database 43.29%.
+
+.. list-table:: The designed tree against release 1.0's, standard cells (mW)
+   :header-rows: 1
+
+   * - Window
+     - Release 1.0, run H, final database
+     - Run T1, final database
+     - Release 1.0's tree, tree-stage estimate
+     - Trial T-e (run T1's tree), tree-stage estimate
+   * - ``workload``
+     - 35.51
+     - 33.11
+     - 35.55
+     - 33.00
+   * - ``hash``
+     - 15.37 (43.29%)
+     - 13.55 (40.93%)
+     - 15.16 (42.64%)
+     - 13.56 (41.10%)
+   * - ``idle``
+     - 1.36 (3.82%)
+     - 0.93 (2.80%)
+     - 1.40
+     - 0.93
+
+Run T1 is ``make signoff`` in a fresh clone of commit ``534be3f``
+(``runs/signoff_T1.rst``); its figures are from ``scripts/power_ratio.py``
+in that run, on the final database after the ECO stage. The hash window
+lost 1.82 mW and full load 2.40 mW. In the hash window the tree now draws
+2.94 mW (4.68 in run H), of which 1.75 mW under the hash unit's gates and
+0.69 mW in the shared trunk, spine and taps; the hash unit's flops draw 5.86
+and its logic 3.56 mW, as before. The hash unit is idle in the ``workload``
+window (0.03 mW there), so the hashing share falls only by what the hash
+window loses: 40% of run T1's full load would need 0.31 mW less in it.
+
+One more tree trial on the same placement, T-g, put each leaf gate beside
+the buffer of its group instead of at its registers, so that the long wire
+from the group to the gate lies behind the gate and switches only while the
+gate is open. On the estimate the hash window lost 0.10 mW and the ratio
+went from 41.04% (run T2's tree, the same estimate) to 40.88%, and it was
+not taken into the flow: the wires from the group buffers to the hash
+unit's gates are a small part of its tree, most of which is the register
+trees and the registers' own clock pins.
