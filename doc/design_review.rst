@@ -6,7 +6,7 @@ working concrete cases through it and recomputing its budgets. Findings R1
 to R9 came from that review and P1 to P6 from a second reading of the plan
 against :doc:`interface`. Each fix is already part of the specification.
 The last column names the test or run that covers the finding, and the
-results measured so far follow the table. P7 and P8 were found by the runs.
+results measured so far follow the table. P7, P8 and P12 were found by the runs.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +204,20 @@ results measured so far follow the table. P7 and P8 were found by the runs.
        (``flow/eco.tcl``, ``flow/useful_skew.tcl``).
      - ``runs/eco_stage.rst``, trials on run B's and run D's routed designs;
        runs F and H (``runs/signoff_F.rst``, ``runs/signoff_H.rst``).
+   * - P12
+     - serious
+     - The tree builder's ``core_clk`` tree reached a mean register
+       insertion of 4.22 ns at the slow corner (run H) against the chip's
+       aim of about 2.5 ns: it balanced every gated branch to the deepest
+       with 214 delay buffers, which drew 1.34 mW of the hash window, and
+       the 5% derates on that insertion took margin from every path.
+     - A tree designed from the floorplan (``flow/clock_tree.tcl``): a
+       ``buf_16`` trunk from the pin to the band's centre, a balanced
+       spine, gates at their loads with a driver each, register trees
+       built by grouping eight at a time, balance by the depth of each
+       branch. The tree builder builds ``ring_clk`` only.
+     - ``runs/clock_tree.rst`` (trials T-a to T-g at the tree stage), runs
+       T1 and T2 (``runs/signoff_T1.rst``, ``runs/signoff_T2.rst``).
 
 Results so far
 --------------
@@ -269,9 +283,10 @@ Results so far
      - Hashing at 43.29% of full load and idle at 3.82% on run H's final
        database (43.38% and 3.89% in run B, 46.92% and 4.40% in run e3-k).
        The tree draws 8.15, 1.15 and 4.68 mW in the workload, idle and hash
-       windows (run e3-k: 12.96, 1.66 and 7.96). Still a miss, pending with
-       three recorded attempts.
-     - ``runs/power.rst``, ``doc/power.rst``
+       windows (run e3-k: 12.96, 1.66 and 7.96). With the designed tree
+       (P12), run T1 reads 40.93% and 2.80% on its final database, the tree
+       2.94 mW of the hash window. Still a miss, pending.
+     - ``runs/power.rst``, ``doc/power.rst``, ``runs/signoff_T1.rst``
    * - P10
      - The fitted values read within 8 ps of sign-off at placement on run
        e3-k's layout. Run C, with them in every stage, reached -0.67 ns
@@ -293,5 +308,14 @@ Results so far
        signoff`` of ``9310043``, with the stage of ``728c004``) built the
        same database and read the same figures at sign-off.
      - ``runs/eco_stage.rst``, ``runs/signoff_F.rst``, ``runs/signoff_H.rst``
+   * - P12
+     - ``core_clk`` mean register insertion 2.30 ns at the slow corner on
+       run T1's final database (4.37 ns for run H on the same report), SRAM
+       clock pins 0.48 ns ahead of the mean; no balancing delay buffer. The
+       ECO stage meets 41 setup endpoints at entry against run H's 132.
+       Run T2 passes ``slack`` (+0.032 ns setup, +0.027 ns hold), ``clocks``
+       and ``antenna`` at sign-off.
+     - ``runs/clock_tree.rst``, ``runs/eco_stage.rst``,
+       ``runs/signoff_T2.rst``
 
 All bench figures are from the sign-off bench check of this commit's RTL.

@@ -402,6 +402,42 @@ committed; later runs name a commit.
      - -
      - -
      - -
+   * - T1 routed
+     - 1bfbca5, ``make signoff`` of 534be3f (designed clock tree)
+     - detailed route; placement the same as H's
+     - -0.290 (8)
+     - -3.94 (8)
+     - -0.099 (8)
+     - -
+     - 0 (6)
+     - -
+   * - T1 final
+     - as T1 routed
+     - ECO stage, GDS, views, full sign-off, SIGNOFF FAIL on slack, antenna and rebuilt (``runs/signoff_T1.rst``)
+     - -0.008 (7)
+     - -0.008 (7)
+     - +0.012 (7)
+     - -
+     - -
+     - -
+   * - T2 routed
+     - 1bfbca5, ``make signoff`` of 301b1b8 (SRAM pin buffers, ECO aim +0.08 ns)
+     - detailed route; placement the same as H's
+     - -0.254 (8)
+     - -4.38 (8)
+     - -0.106 (8)
+     - -
+     - 0 (6)
+     - -
+   * - T2 final
+     - as T2 routed
+     - ECO stage, GDS, views (committed in bf2d187), full sign-off (``runs/signoff_T2.rst``)
+     - +0.032 (7)
+     - 0 (7)
+     - +0.027 (7)
+     - -
+     - -
+     - -
    * - s3-a
      - 19:55, speed script, 33,865 cells
      - placement (own folder)
@@ -486,3 +522,5 @@ Records
    eco_stage
    signoff_F
    signoff_H
+   signoff_T1
+   signoff_T2

@@ -396,3 +396,64 @@ Tree buffers of T-e against release 1.0's tree, same placement and estimate
    * - ``ring_clk`` (tree builder)
      - counted above
      - 18 ``buf_4``
+
+Before and after, on the final databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 is run H (``make signoff`` of ``9310043``), the designed tree run
+T2 (``make signoff`` of ``301b1b8``), both from the same placement. Insertion
+and port spread come from ``scripts/integration_figures.py`` on each run's
+final database with sign-off's parasitics (``func``, midway between the
+early and late arrival, 5% derates); power from each run's power check
+(``scripts/power_breakdown.py`` on ``scripts/power_ratio.py``'s runs);
+slack from sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run H)
+     - Designed tree (run T2)
+   * - ``core_clk`` insertion, min / mean / max (ns), slow
+     - 3.511 / 4.215 / 5.254
+     - 1.151 / 2.175 / 2.901
+   * - the same, typical
+     - 2.137 / 2.581 / 3.212
+     - 0.739 / 1.382 / 1.827
+   * - the same, fast
+     - 1.370 / 1.675 / 2.098
+     - 0.513 / 0.931 / 1.233
+   * - ``core_clk`` skew over all registers, slow / typical / fast (ns)
+     - 1.743 / 1.075 / 0.728
+     - 1.751 / 1.088 / 0.721
+   * - port registers against the mean, slow (ns)
+     - -0.185 to +0.194
+     - -0.322 to -0.012
+   * - ``ring_clk`` insertion, mean (ns), slow / typical / fast
+     - 0.953 / 0.591 / 0.392
+     - 0.873 / 0.550 / 0.372
+   * - SRAM clock pins ahead of the mean register, slow (ns)
+     - 0.42 to 0.67
+     - 0.28 to 0.58
+   * - tree power, ``workload`` / ``idle`` / ``hash`` (mW)
+     - 8.15 / 1.15 / 4.68
+     - 6.08 / 0.73 / 2.97
+   * - setup / hold after the tree stage's repair (flow's estimate, ns)
+     - -0.02 / +0.01
+     - -0.03 / -0.03
+   * - setup / hold at sign-off (ns)
+     - +0.040 / +0.008
+     - +0.032 / +0.027
+
+The mean insertion is 2.18 ns at the slow corner, under the aim of about
+2.5 ns. Most of it is the floorplan's: the pin sits on the south edge 1.3 mm
+of wire from the band's centre, and the trunk's port buffer and four
+``buf_16`` take 0.81 ns to get there (run T1's worst path, sign-off's
+extraction); each gate then costs about 0.3 ns with its driver, and the
+hashing and multiplier registers sit behind two gates. The skew over all
+registers is what it was, because the registers that ``core_clk`` clocks
+directly and the one-level gates are two gate stages shallower than the
+rest; the port registers among them are moved to the mean by about 40
+``buf_2`` in front of their gates (``flow/useful_skew.tcl``), and the other
+early registers are left early, where repair found no path that needs them
+later.

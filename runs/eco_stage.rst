@@ -305,3 +305,63 @@ signoff`` builds. It stands in for no clean run. Its sign-off read:
      - slow, typical, fast
      - +19.55, +21.30, +22.26
      - +0.036, +0.028, +0.008
+
+With the designed clock tree (runs T1 and T2)
+---------------------------------------------
+
+``scripts/eco_report.tcl`` times the routed design before the ECO stage as
+the stage does (three corners, the flow SDC, sign-off's own extraction of
+the routed design) and counts the violating endpoints, then compares the
+cells of the stage's final database with the routed design's (fill cells
+aside). Release 1.0 is run H.
+
+.. list-table:: The ECO stage's entry and changes
+   :header-rows: 1
+
+   * - Figure
+     - Run H (release 1.0)
+     - Run T1 (``534be3f``)
+     - Run T2 (``301b1b8``)
+   * - setup at entry (ns), TNS (ns), endpoints
+     - -0.561, -17.387, 132
+     - -0.290, -3.939, 41
+     - -0.254, -4.376, 39
+   * - hold at entry (ns), TNS (ns), endpoints
+     - -0.118, -2.322, 80
+     - -0.099, -0.495, 16
+     - -0.106, -0.557, 21
+   * - cells added, resized, removed
+     - 400, 105, 3
+     - 213, 71, 0
+     - 169, 79, 0
+   * - the stage's own estimate at its end, setup / hold (ns)
+     - +0.058 / +0.007
+     - +0.016 / +0.050
+     - +0.034 / +0.051
+   * - sign-off, setup / hold (ns)
+     - +0.040 / +0.008
+     - -0.008 / +0.012
+     - +0.032 / +0.027
+
+The flow now reaches the routed design with a third of release 1.0's
+endpoints to mend and a quarter of its total negative slack, and the stage
+adds about half as many cells. What it cannot mend is one path of the hash
+round: ``u_hash/u_sha256/e[6]`` to ``e[31]``, the carry chain of the
+working variable ``e`` through the round's adders, which launches and
+captures in the same register bank. In run T1 the stage stopped at +0.016 ns
+with ``e[31]`` 0.05 ns short of balance (in +0.016 ns, out +0.108 ns), and
+sign-off read -0.008 ns there. Commit ``301b1b8`` aims the stage at +0.08 ns
+and counts a skew buffer as the 0.075 ns that a ``buf_2`` gives at the slow
+corner (it had counted 0.10 ns); in run T2 ``e[31]`` sat at in +0.034 ns and
+out +0.101 ns, half a buffer from balance, and sign-off read +0.032 ns, 8 ps
+short of release 1.0's +0.040 ns. The next endpoints are
+``word_q[30]`` (+0.064 ns) and ``a[30]`` and ``e[30]`` (+0.088 ns).
+
+A trial on a copy of run T2's routed design moved a register that needs less
+than one buffer's delay to a nearby leaf net of the same gate, in exchange
+for one of its registers where that net was full. It found no such net for
+``e[31]``: the 16 leaf nets under ``u_e_half_icg`` reach their registers
+within 22 ps of each other (2.388 to 2.410 ns at the slow corner on
+sign-off's extraction), so the path's margin is set by its logic and by the
+5% derates on the 0.39 ns of tree that launch and capture do not share, not
+by skew. The trial was not taken into the flow.

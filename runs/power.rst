@@ -445,7 +445,10 @@ sign-off's power check on run H's final database 43.29%.
 
 Run T1 is ``make signoff`` in a fresh clone of commit ``534be3f``
 (``runs/signoff_T1.rst``); its figures are from ``scripts/power_ratio.py``
-in that run, on the final database after the ECO stage. The hash window
+in that run, on the final database after the ECO stage. Run T2 (commit
+``301b1b8``, a buffer beside each SRAM clock pin and the ECO stage's new
+aim; ``runs/signoff_T2.rst``) read 33.18 mW for full load, 0.93 mW idle
+(2.81%) and 13.58 mW while hashing (40.91%), the best figure so far. The hash window
 lost 1.82 mW and full load 2.40 mW. In the hash window the tree now draws
 2.94 mW (4.68 in run H), of which 1.75 mW under the hash unit's gates and
 0.69 mW in the shared trunk, spine and taps; the hash unit's flops draw 5.86

@@ -22,6 +22,19 @@ is 43.29% of full load against the specification's 40%: the project's own
 power check fails there, so `make signoff` exits with an error, and the miss
 stands in `signoff/pending`. Release notes: `doc/release.rst`.
 
+**Release 1.1, in progress: the clock tree designed from the floorplan.**
+`flow/clock_tree.tcl` builds the `core_clk` tree (a trunk from the south pin
+to the band's centre, a balanced spine, gates at their loads with drivers,
+register trees grouped by eight) in place of the tree builder's
+(`runs/clock_tree.rst`). Run T2, `make signoff` of commit `301b1b8` in a
+clean clone, passes every sign-off check except `rebuilt`, whose committed
+views were release 1.0's (`runs/signoff_T2.rst`); its views are committed
+from commit `bf2d187`, so a clean `make signoff` of that commit or a later
+one compares against them. Setup is +0.032 ns and hold +0.027 ns at
+sign-off, and hashing power 40.91% of full load (run T1: 40.93%). Release
+1.1 is not yet signed off: it needs a clean `make signoff` of the commit
+with these views, with `--record` and `--release` after it.
+
 ## Targets and results
 
 Figures are from run H (commit `9310043`, clean `make signoff`, twelve
@@ -64,17 +77,24 @@ as the trial of `728c004` on run D's routed design.
 
 Open:
 
-- hashing power, 43.29% against 40% (`signoff/pending`): the hash unit's
-  round registers and the tree under their gates draw 12.53 mW of the
-  window's 15.37 mW (`doc/power.rst`); three attempts are recorded in
-  `runs/power.rst`, the best 42.41% before the ECO stage (run G, not
-  merged). The tree's balancing chains draw 1.34 mW of the hash window
-  (run B), and without them the ratio would read about 39.8%;
-- the tree's mean insertion, 4.22 ns at the slow corner against an aim of
-  about 2.5 ns; a tree designed from the floorplan has not been built
-  (`runs/clock_tree.rst`);
-- thin margins: setup +0.040 ns and hold +0.008 ns, reached by the ECO
-  stage's sizing and single-register skew (`runs/eco_stage.rst`).
+- hashing power, 43.29% against 40% in release 1.0 (`signoff/pending`).
+  With the designed tree run T1 reads 40.93% and run T2 40.91% on the final
+  database (`runs/power.rst`): the hash unit's round registers, their
+  logic and the trees under their gates draw about 11.3 of the hash
+  window's 13.6 mW, and the hash unit is idle in the full-load window, so
+  only a cut in the hash unit itself moves the ratio now. The next levers
+  are the hash unit's control registers on its root gate and a round that
+  clocks fewer registers (RTL changes);
+- release 1.1's sign-off: the clean `make signoff` of the commit that holds
+  run T2's views, then `--record` and `--release`;
+- setup margin: +0.032 ns in run T2 against release 1.0's +0.040 ns, on one
+  path of the hash round (`u_hash/u_sha256/e[6]` to `e[31]`), which the ECO
+  stage's skew cannot balance further (`runs/eco_stage.rst`); hold is
+  +0.027 ns against +0.008 ns;
+- the designed tree's mean insertion is 2.30 ns at the slow corner on run
+  T1's final database (flow extraction), against 4.37 ns for run H on the
+  same report; port branches are centred on the mean by about 40 `buf_2`
+  in front of their gates (`runs/clock_tree.rst`).
 
 Mutants 6 and 13 survive and cannot be seen at the ports
 (`doc/testbench.rst`).
@@ -111,8 +131,15 @@ Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make views` | GDS, abstract LEF, final netlist, Liberty at the slow and fast corners, SPEF and SDC in `build/views/`, with the abstract and Liberty checks |
 | `make images`, `make integration DAU_RUN=...` | the layout pictures in `runs/`, and the integration figures in `doc/integration_figures.rst` |
 
+Two scripts serve the records without a make target:
+`scripts/tree_power.tcl` estimates power by group at the tree stage with the
+activity of an earlier power run (`runs/power.rst`), and
+`scripts/eco_report.tcl` counts the ECO stage's entry endpoints and the cells
+that it changed (`runs/eco_stage.rst`); each names its inputs in its header.
+
 The flow runs on twelve threads. `doc/` holds the specification, interface,
 integration notes, views, power figures, testbench, design review and release notes;
 `runs/` holds the run table (`runs/README.rst`), the run records and the
-pictures; `views/` holds the committed hand-off views of release 1.0 (run H),
+pictures; `views/` holds the committed hand-off views, from run T2 since
+commit `bf2d187` (release 1.0's are those of its build commit `9310043`),
 which sign-off compares with each rebuild.
