@@ -431,7 +431,7 @@ committed; later runs name a commit.
      - -
    * - T2 final
      - as T2 routed
-     - ECO stage, GDS, views (committed in bf2d187), full sign-off (``runs/signoff_T2.rst``)
+     - ECO stage, GDS, views (committed in bf2d187), full sign-off, SIGNOFF FAIL on rebuilt alone (``runs/signoff_T2.rst``)
      - +0.032 (7)
      - 0 (7)
      - +0.027 (7)

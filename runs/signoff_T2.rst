@@ -54,9 +54,42 @@ endpoints are ``word_q[30]`` (+0.064 ns) and ``a[30]`` and ``e[30]``
 (+0.088 ns).
 
 ``signoff run signoff/dau.toml --record`` of ``make signoff-checks``:
-RECORD_T2
+**SIGNOFF FAIL**, 29 checks passed; failed ``rebuilt`` alone, since the
+clone's committed views were release 1.0's (5 of 5 items differ); not
+applicable ``lock`` (no locked copy beside the clone), ``frozen``,
+``levels`` and ``record``. Passed: ``design``, ``size``, ``structure``,
+``placement``, ``antenna``, ``equiv``, ``bench``, ``crossings``, ``grid``,
+``parasitics``, ``electrical``, ``slack``, ``corners``, ``macros``,
+``coverage``, ``exceptions``, ``clocks``, ``constrained``, ``sdc``,
+``routing``, ``gatesim``, ``power``, ``mutants``, ``lvs``, ``rtl``,
+``ir``, ``drc`` (5,484 s), ``goals``, ``faults`` (7 of 7).
 
 Own checks: TopMetal2 0 shapes, floorplan 51 of 51, xcheck 0 unknown outputs, 9 scan chains
 flushed, gating 99.41%, idle 2.81% and hashing 40.91% of full load
 (``scripts/power_ratio.py``: workload 33.184 mW of standard cells and
 15.039 mW of SRAMs, idle 0.931 mW, hash 13.575 mW).
+
+The views
+---------
+
+Run T2's nine views, with their SHA-256 sums; the first five are committed
+in ``views/`` from commit ``bf2d187``:
+
+::
+
+    94a6676aa9850445c0846315b80d3e8e06bbc31d4d02e4ca56d25d8ad0ef5488  dau_func.sdc
+    547f7026074343c58925614c36e44cba3da8ea9c3a986a8a249d776de6923313  dau_shift.sdc
+    e9063aa421b05c8207e386fd207c77a723a0522f97c8f474186d634af6a4649d  dau_top.lef
+    cb03b2220de2bd19e7221456ad88f5bfe45886dbacd2958c93093496340c5856  dau_top_fast.lib
+    b5835e992896ebc1a592f80a3bb5f6564d36c8ed0e74e5e7e798522ca5d95b2f  dau_top_slow.lib
+    7d38364e260e5c939a36bdffe072fa7741b13f4c187b6cebfbb26e6fc4222687  dau_top.gds
+    3763ce2653b1565547210d0ffee96616fc8a4ca1390d1ca2d43ea7cfbcf88d85  dau_top.v
+    4051a947e10b3090e1c0cf25d8b26b6599b9ee918c8a42d96f297f9856a08f7b  dau_top_fast.spef
+    0e9cbef7001981088b992b5348924ed61a04efcb45cb8ee56e9c491c5a4af106  dau_top_slow.spef
+
+Run R11, ``make signoff`` in a fresh clone of ``bf2d187`` started at 18:13,
+built databases byte-identical to run T2's from placement to the routed
+design, the same ECO stage's figures, and the same nine views (all nine
+sums above) by 19:37, so its ``rebuilt`` check would compare equal files.
+It was stopped before its sign-off ended, and it gives no
+verdict.

@@ -31,9 +31,11 @@ clean clone, passes every sign-off check except `rebuilt`, whose committed
 views were release 1.0's (`runs/signoff_T2.rst`); its views are committed
 from commit `bf2d187`, so a clean `make signoff` of that commit or a later
 one compares against them. Setup is +0.032 ns and hold +0.027 ns at
-sign-off, and hashing power 40.91% of full load (run T1: 40.93%). Release
-1.1 is not yet signed off: it needs a clean `make signoff` of the commit
-with these views, with `--record` and `--release` after it.
+sign-off, and hashing power 40.91% of full load (run T1: 40.93%). A clean
+`make signoff` of `bf2d187` rebuilt the same nine views before it was
+stopped, without a sign-off verdict (`runs/signoff_T2.rst`). Release 1.1 is
+not yet signed off: it needs a clean `make signoff` of the commit with these
+views, with `--record` and `--release` after it.
 
 ## Targets and results
 
