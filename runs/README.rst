@@ -466,21 +466,28 @@ Runs s3-a and s3-b were read at the slow corner only, with the script in
 ``place_speed_script``.
 
 (1) As printed by ``flow/post_cts.tcl`` on the flow SDC, after repair.
+
 (2) Summed overflow of the router's congestion report after its first five
 extra iterations.
+
 (3) ``constraints/dau_func.sdc`` with the built tree, both corners, placement
 parasitics.
+
 (4) Total overflow in the router's final congestion report, after one
 (e3-h, e3-j) and four (e3-f) extra iterations.
 
 (5) ``flow/figures.tcl`` on the flow's own extraction (OpenRCX), slow and
 fast corners.
+
 (6) Violations left by the detailed router; the kit's DRC deck is run by
 sign-off (``runs/signoff.rst``).
+
 (7) ``signoff run`` with its own extraction, slow corner for setup, every
 corner for hold.
+
 (8) ``flow/eco.tcl`` on sign-off's parasitics of the routed design, before
 repair.
+
 (9) ``constraints/dau_func.sdc`` at the slow corner with placement parasitics
 from the fitted wire values of ``flow/layer_rc.tcl``.
 
