@@ -217,7 +217,8 @@ results measured so far follow the table. P7, P8 and P12 were found by the runs.
        built by grouping eight at a time, balance by the depth of each
        branch. The tree builder builds ``ring_clk`` only.
      - ``runs/clock_tree.rst`` (trials T-a to T-g at the tree stage), runs
-       T1 and T2 (``runs/signoff_T1.rst``, ``runs/signoff_T2.rst``).
+       T1, T2 and R12 (``runs/signoff_T1.rst``, ``runs/signoff_T2.rst``,
+       ``runs/signoff_R12.rst``).
 
 Results so far
 --------------
@@ -284,9 +285,12 @@ Results so far
        database (43.38% and 3.89% in run B, 46.92% and 4.40% in run e3-k).
        The tree draws 8.15, 1.15 and 4.68 mW in the workload, idle and hash
        windows (run e3-k: 12.96, 1.66 and 7.96). With the designed tree
-       (P12), run T1 reads 40.93% and 2.80% on its final database, the tree
-       2.94 mW of the hash window. Still a miss, pending.
-     - ``runs/power.rst``, ``doc/power.rst``, ``runs/signoff_T1.rst``
+       (P12), release 1.1 (run R12) reads 40.91% and 2.81% on its final
+       database, the tree 2.97 mW of the hash window. Still a miss, pending.
+       Two RTL trials, measured before the ECO stage against 40.78% for
+       release 1.1 there: control registers on leaf gates (A2) 40.37%,
+       working variables in place (A3) 41.95%; neither merged.
+     - ``runs/power.rst``, ``doc/power.rst``, ``runs/signoff_R12.rst``
    * - P10
      - The fitted values read within 8 ps of sign-off at placement on run
        e3-k's layout. Run C, with them in every stage, reached -0.67 ns
@@ -309,13 +313,15 @@ Results so far
        same database and read the same figures at sign-off.
      - ``runs/eco_stage.rst``, ``runs/signoff_F.rst``, ``runs/signoff_H.rst``
    * - P12
-     - ``core_clk`` mean register insertion 2.30 ns at the slow corner on
-       run T1's final database (4.37 ns for run H on the same report), SRAM
-       clock pins 0.48 ns ahead of the mean; no balancing delay buffer. The
-       ECO stage meets 41 setup endpoints at entry against run H's 132.
-       Run T2 passes ``slack`` (+0.032 ns setup, +0.027 ns hold), ``clocks``
-       and ``antenna`` at sign-off.
+     - ``core_clk`` mean register insertion 2.18 ns at the slow corner on
+       release 1.1's final database (run R12; run H 4.22 ns), SRAM clock
+       pins 0.28 to 0.58 ns ahead of the mean; no balancing delay buffer.
+       The ECO stage meets 39 setup endpoints at entry against run H's 132.
+       Release 1.1 signs off at +0.032 ns setup and +0.027 ns hold (release
+       1.0: +0.040 and +0.008 ns); trial T2L, the leaf clock driver of
+       ``e[31]`` one size down, reads +0.067 ns setup on run T2's routed
+       design and is not in the release.
      - ``runs/clock_tree.rst``, ``runs/eco_stage.rst``,
-       ``runs/signoff_T2.rst``
+       ``runs/signoff_R12.rst``
 
 All bench figures are from the sign-off bench check of this commit's RTL.

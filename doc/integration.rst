@@ -175,8 +175,8 @@ accounts for it, as :doc:`views` describes.
 The spread between the earliest and the latest register is wider than the
 tree's own skew. Some gated register banks inside the block are clocked
 later or earlier than the balanced arrival to share slack between pipeline
-stages. Registers on port paths keep the balanced arrival, and sign-off holds
-them within 0.5 ns of the mean. The last column of the clock insertion table
+stages. Registers on port paths are held near the mean arrival, and sign-off
+holds them within 0.5 ns of it. The last column of the clock insertion table
 gives their measured spread. The SRAMs' clock pins are fed from an early
 branch, ahead of the mean register arrival, as the SRAM timing section of
 :doc:`specification` plans.
@@ -292,8 +292,8 @@ without them does not report a violation.
 The block's static IR drop limit is 3% of the supply on each rail, measured
 from its TopMetal1 pins. This is the block's share of the chip's limit only.
 The drop in your grid down to those pins adds to it, so your budget must
-leave room for both. The worst static drop that sign-off measured in run H
-was 0.09% (1.14 mV) on VDD and 0.19% (2.29 mV) on VSS, with ideal supplies on
+leave room for both. The worst static drop that sign-off measured in run R12
+(release 1.1) was 0.11% (1.26 mV) on VDD and 0.12% (1.42 mV) on VSS, with ideal supplies on
 every TopMetal1 supply pin and the activity of the ``workload`` window.
 
 Hand-off views
@@ -301,10 +301,13 @@ Hand-off views
 
 ``make views`` builds the views from the final routed database into
 ``build/views/``. :doc:`views` describes how they are made and checked. The
-LEF, Liberty and SDC files committed in ``views/`` are those of release 1.0:
-run H, the clean ``make signoff`` of commit ``9310043``, built them again
-byte for byte (``runs/signoff_H.rst``), and :doc:`release` gives the
-SHA-256 sum of every view. The figures below come from run H.
+LEF, Liberty and SDC files committed in ``views/`` are those of release 1.1:
+run R12, the clean ``make signoff`` of commit ``d9dc36f``, built them again
+byte for byte (``runs/signoff_R12.rst``), and :doc:`release` gives the
+SHA-256 sum of every view. The figures below come from run R12. The
+insertion is about half of release 1.0's, because release 1.1 builds its
+``core_clk`` tree from the floorplan, so a chip that was balanced to
+release 1.0's models must be balanced again.
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,9 @@
-.. Generated from run H, commit 9310043 by: DAU_RUN="run H, commit 9310043" DAU_DB=build/flow/results/ihp-sg13g2/dau/eco/6_final.odb DAU_SPEF_DIR=build/flow/signoff-final/parasitics python3 scripts/integration_figures.py
+.. Generated from run R12, commit d9dc36f by: DAU_RUN="run R12, commit d9dc36f" DAU_DB=build/flow/results/ihp-sg13g2/dau/eco/6_final.odb DAU_SPEF_DIR=build/flow/signoff-final/parasitics python3 scripts/integration_figures.py
 
 Outline
 ~~~~~~~
 
-.. list-table:: Outline (run H, commit 9310043)
+.. list-table:: Outline (run R12, commit d9dc36f)
    :header-rows: 1
 
    * - Item
@@ -27,7 +27,7 @@ Signal pins
 
 Positions run along the edge from its south or west end, measured at pin centres.
 
-.. list-table:: Signal pins by edge and layer, 745 in all (run H, commit 9310043)
+.. list-table:: Signal pins by edge and layer, 745 in all (run R12, commit d9dc36f)
    :header-rows: 1
 
    * - Edge
@@ -118,7 +118,7 @@ Positions run along the edge from its south or west end, measured at pin centres
 Supply pins
 ~~~~~~~~~~~
 
-.. list-table:: Supply straps over the full die height (run H, commit 9310043)
+.. list-table:: Supply straps over the full die height (run R12, commit d9dc36f)
    :header-rows: 1
 
    * - Net
@@ -148,7 +148,7 @@ Clock insertion
 
 Arrivals are in ``func`` mode, counted from the clock pin with no driving cell on it, and taken midway between the early and the late arrival (5% derates) at each register's clock pin. Port registers are those that launch or capture a path from or to a data port, and their spread is given against the mean.
 
-.. list-table:: Clock insertion at the registers, ns (run H, commit 9310043)
+.. list-table:: Clock insertion at the registers, ns (run R12, commit d9dc36f)
    :header-rows: 1
 
    * - Clock
@@ -162,53 +162,53 @@ Arrivals are in ``func`` mode, counted from the clock pin with no driving cell o
    * - ``core_clk``
      - slow (1.08 V, 125 C)
      - 5,389
-     - 3.511
-     - 4.215
-     - 5.254
-     - 1.743
-     - 844, -0.185 to +0.194
+     - 1.151
+     - 2.175
+     - 2.901
+     - 1.751
+     - 844, -0.322 to -0.012
    * - ``core_clk``
      - typical (1.20 V, 25 C)
      - 5,389
-     - 2.137
-     - 2.581
-     - 3.212
-     - 1.075
-     - 844, -0.102 to +0.147
+     - 0.739
+     - 1.382
+     - 1.827
+     - 1.088
+     - 844, -0.201 to -0.005
    * - ``core_clk``
      - fast (1.32 V, -40 C)
      - 5,389
-     - 1.370
-     - 1.675
-     - 2.098
-     - 0.728
-     - 844, -0.064 to +0.154
+     - 0.513
+     - 0.931
+     - 1.233
+     - 0.721
+     - 844, -0.134 to -0.002
    * - ``ring_clk``
      - slow (1.08 V, 125 C)
      - 64
-     - 0.875
-     - 0.953
-     - 0.991
-     - 0.116
-     - 33, -0.078 to +0.038
+     - 0.749
+     - 0.873
+     - 0.919
+     - 0.171
+     - 33, -0.120 to +0.047
    * - ``ring_clk``
      - typical (1.20 V, 25 C)
      - 64
-     - 0.543
-     - 0.591
-     - 0.615
-     - 0.072
-     - 33, -0.048 to +0.024
+     - 0.471
+     - 0.550
+     - 0.579
+     - 0.109
+     - 33, -0.077 to +0.029
    * - ``ring_clk``
      - fast (1.32 V, -40 C)
      - 64
-     - 0.361
-     - 0.392
-     - 0.407
-     - 0.047
-     - 33, -0.029 to +0.015
+     - 0.322
+     - 0.372
+     - 0.391
+     - 0.069
+     - 33, -0.049 to +0.018
 
-.. list-table:: SRAM clock pins (A_CLK), arrival and, in brackets, lead on the mean register arrival, ns (run H, commit 9310043)
+.. list-table:: SRAM clock pins (A_CLK), arrival and, in brackets, lead on the mean register arrival, ns (run R12, commit d9dc36f)
    :header-rows: 1
 
    * - SRAM
@@ -216,34 +216,34 @@ Arrivals are in ``func`` mode, counted from the clock pin with no driving cell o
      - typical
      - fast
    * - ``u_mem_n``
-     - 3.768 (0.447)
-     - 2.315 (0.266)
-     - 1.518 (0.157)
+     - 1.869 (0.306)
+     - 1.208 (0.174)
+     - 0.828 (0.103)
    * - ``u_mem_r2``
-     - 3.758 (0.457)
-     - 2.315 (0.266)
-     - 1.521 (0.154)
+     - 1.873 (0.302)
+     - 1.212 (0.171)
+     - 0.832 (0.098)
    * - ``u_mem_s``
-     - 3.757 (0.458)
-     - 2.309 (0.272)
-     - 1.515 (0.160)
+     - 1.898 (0.277)
+     - 1.227 (0.156)
+     - 0.842 (0.088)
    * - ``u_mem_t0``
-     - 3.567 (0.648)
-     - 2.187 (0.394)
-     - 1.431 (0.244)
+     - 1.597 (0.578)
+     - 1.028 (0.355)
+     - 0.704 (0.227)
    * - ``u_mem_t1``
-     - 3.550 (0.666)
-     - 2.175 (0.406)
-     - 1.423 (0.252)
+     - 1.591 (0.584)
+     - 1.022 (0.361)
+     - 0.698 (0.233)
    * - ``u_mem_x``
-     - 3.794 (0.421)
-     - 2.334 (0.247)
-     - 1.531 (0.144)
+     - 1.869 (0.306)
+     - 1.208 (0.175)
+     - 0.829 (0.102)
 
 Scan chains
 ~~~~~~~~~~~
 
-.. list-table:: Scan chains as stitched, 5,449 flops of 5,449 scan flops (run H, commit 9310043)
+.. list-table:: Scan chains as stitched, 5,449 flops of 5,449 scan flops (run R12, commit d9dc36f)
    :header-rows: 1
 
    * - Chain

@@ -1,5 +1,153 @@
+Release notes
+=============
+
+Each release is named by the commit that it is built from and the commit
+that records its sign-off run. Release 1.0 can still be built from its own
+commit.
+
+Release 1.1
+-----------
+
+Release 1.1 of ``dau_top`` is built from commit ``d9dc36f`` and recorded by
+commit ``RECORDCOMMIT``. It has release 1.0's RTL (frozen at ``1bfbca5``),
+outline, macros, modes, limits and testbench. What changed is the
+``core_clk`` tree, which the flow now builds from the floorplan
+(``flow/clock_tree.tcl``), and the ECO stage's aim. The last commit that
+changed what the views are built from is ``301b1b8``, which the views'
+headers name; the commits after it add records and documents only.
+
+Run R12 made the release figures: ``make signoff`` in a fresh clone of
+``d9dc36f`` with an empty build folder, on twelve threads, with no change to
+its checkout, followed in the same clone by ``signoff run signoff/dau.toml
+--release`` (``runs/signoff_R12.rst``).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dau.toml --record`` of run R12 ended in **SIGNOFF
+PASS** with 30 checks passed, and ``signoff run signoff/dau.toml
+--release`` after it in **SIGNOFF PASS** with 31 (its ``record`` check compares every
+figure with ``runs/signoff.csv``, and it plants the release-only fault too). Signed off are:
+
+- the RTL against the specification's testbench, its coverage and mutants,
+  and the netlist against the RTL (``bench``, ``coverage``, ``mutants``,
+  ``rtl``, ``equiv``, ``gatesim``);
+- timing in ``func`` and ``shift`` at the slow, typical and fast corners
+  with sign-off's own extraction: setup +0.032 ns at the slow corner, hold
+  +0.027 ns at the fast corner; clocks, port budgets, electrical limits,
+  constraints and exceptions;
+- the layout: placement and macros, the power grid and IR drop, routing,
+  antennas, the kit's DRC deck, LVS, and the frozen outline of
+  1,729.44 x 1,152.90 um;
+- the planted faults of ``signoff/dau.toml`` and the committed views, which
+  equal the rebuilt ones.
+
+The project's own checks on run R12: no TopMetal2 shape, floorplan as
+specified (51 of 51), no unknown control output after reset, nine scan
+chains that flush with no enable rise on exit, 99.41% of flops behind clock
+gates, idle power 2.81% of full load.
+
+Against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run H)
+     - Release 1.1 (run R12)
+   * - ``core_clk`` mean register insertion, slow / typical / fast (ns)
+     - 4.22 / 2.58 / 1.68
+     - 2.18 / 1.38 / 0.93
+   * - clock-tree power, ``workload`` / ``idle`` / ``hash`` (mW)
+     - 8.15 / 1.15 / 4.68
+     - 6.08 / 0.73 / 2.97
+   * - idle and hashing power, share of full load
+     - 3.82%, 43.29%
+     - 2.81%, 40.91%
+   * - ECO stage entry, setup / TNS / hold (ns)
+     - -0.561 / -17.39 / -0.118
+     - -0.254 / -4.38 / -0.106
+   * - cells that the ECO stage added, resized
+     - 400, 105
+     - 169, 79
+   * - setup at the slow corner, hold at the fast corner (ns)
+     - +0.040, +0.008
+     - +0.032, +0.027
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Hashing power is 40.91% of full load, against the specification's 40%
+  (``signoff/pending``, :doc:`power`). The hash unit draws 11.3 mW of the
+  window's 13.6 mW and is idle at full load, so only a cut in the hash unit
+  moves the ratio now. Three new attempts are recorded in
+  ``runs/power.rst``: the designed tree of this release, and two RTL trials
+  that read 40.37% and 41.95% before the ECO stage (40.78% for this release
+  there). Neither trial is in the release.
+  ``make signoff`` exits with an error because of this check, while the
+  sign-off command passes.
+- Setup margin is +0.032 ns, 8 ps below release 1.0's +0.040 ns, on one
+  path of the hash round (``u_hash/u_sha256/e[6]`` to ``e[31]``). A
+  smaller leaf buffer for that register's clock, tried on a copy of the
+  routed design, gives the margin back (``runs/eco_stage.rst``); it is not
+  in this release.
+
+Views
+~~~~~
+
+The LEF, both Liberty files and both SDC files are committed in ``views/``
+(from commit ``bf2d187``), and the sign-off command's ``rebuilt`` check
+compares them with each rebuild. Run R12 gave these SHA-256 sums, the same
+as runs T2 and R11:
+
+.. code-block:: text
+
+   94a6676aa9850445c0846315b80d3e8e06bbc31d4d02e4ca56d25d8ad0ef5488  dau_func.sdc
+   547f7026074343c58925614c36e44cba3da8ea9c3a986a8a249d776de6923313  dau_shift.sdc
+   7d38364e260e5c939a36bdffe072fa7741b13f4c187b6cebfbb26e6fc4222687  dau_top.gds
+   e9063aa421b05c8207e386fd207c77a723a0522f97c8f474186d634af6a4649d  dau_top.lef
+   3763ce2653b1565547210d0ffee96616fc8a4ca1390d1ca2d43ea7cfbcf88d85  dau_top.v
+   cb03b2220de2bd19e7221456ad88f5bfe45886dbacd2958c93093496340c5856  dau_top_fast.lib
+   4051a947e10b3090e1c0cf25d8b26b6599b9ee918c8a42d96f297f9856a08f7b  dau_top_fast.spef
+   b5835e992896ebc1a592f80a3bb5f6564d36c8ed0e74e5e7e798522ca5d95b2f  dau_top_slow.lib
+   0e9cbef7001981088b992b5348924ed61a04efcb45cb8ee56e9c491c5a4af106  dau_top_slow.spef
+
+The GDS and SPEF carry no dates (:doc:`views`). The timing models follow
+the designed tree: the insertion in their arcs and in
+``min_clock_tree_path`` and ``max_clock_tree_path`` is about half of
+release 1.0's, so a chip that balanced its tree to release 1.0 must be
+balanced again (:doc:`integration`).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The timing margins are thin: setup +0.032 ns at the slow corner and hold
+  +0.027 ns at the fast corner, after the ECO stage (``runs/eco_stage.rst``).
+- The mean insertion is 2.18 ns at the slow corner, near the aim of about
+  2.5 ns. Most of it is the 1.3 mm from the south clock pin to the centre
+  of the band between the macro rows and two gate levels above the hashing
+  and multiplier registers (``runs/clock_tree.rst``). The spread over all
+  registers (1.75 ns at the slow corner) is as wide as in release 1.0,
+  since the ungated registers sit two gate stages higher in the tree.
+- The tree script takes at most 56 gates under one root gate within the
+  fanout limit of eight, and the hash unit has 55. An RTL change that adds
+  leaf gates there needs another level of group buffers in the tree
+  (``runs/clock_tree.rst``).
+- The sign-off ``rtl`` check proves all but 2 of 18,109 compare points
+  (5,429 of 5,431 register next states), as in release 1.0;
+  ``u_mont.product_b0[15]`` and ``u_mont.q_next[15]`` rest on 64 random
+  runs of 20,000 cycles.
+- The kit's DRC deck does not check density or the SRAMs' insides, and LVS
+  treats the SRAMs as black boxes.
+- IR drop is static, with ideal supplies on every TopMetal1 supply pin.
+- The power figures come from a simulation without cell delays, so glitch
+  power is left out.
+- Mutants 6 and 13 of the sign-off command's draw survive; neither can be
+  seen at the ports (:doc:`testbench`).
+- No silicon exists: every figure comes from the layout and its models.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``dau_top`` is built from commit ``9310043`` and recorded by
 commit ``25caf6a``. What the block is built from (the RTL, the constraints,
@@ -15,7 +163,7 @@ its checkout, followed in the same clone by ``signoff run signoff/dau.toml
 --release`` (``runs/signoff_H.rst``).
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/dau.toml --record`` of run H ended in **SIGNOFF
 PASS** with 30 checks passed, and ``signoff run signoff/dau.toml --release``
@@ -43,7 +191,7 @@ flush with no enable rise on exit, 99.41% of flops behind clock gates, idle
 power 3.82% of full load.
 
 What stays open
----------------
+~~~~~~~~~~~~~~~
 
 - Hashing power is 43.29% of full load, against the specification's 40%
   (``signoff/pending``, :doc:`power`). The hash unit's round registers and
@@ -53,7 +201,7 @@ What stays open
   because of this check, while the sign-off command passes.
 
 Views
------
+~~~~~
 
 ``make views`` writes these into ``build/views/`` from the final database.
 The LEF, both Liberty files and both SDC files are also committed in
@@ -79,7 +227,7 @@ netlist, GDS or SPEF: the final netlist (8.7 MB), the GDS and both SPEF
 files are built by ``make views``, and their sums above identify them.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - The timing margins are thin: setup +0.040 ns at the slow corner and hold
   +0.008 ns at the fast corner. The last setup endpoints were closed by the

@@ -438,6 +438,33 @@ committed; later runs name a commit.
      - -
      - -
      - -
+   * - T2L final
+     - as T2 routed, ECO stage with the leaf driver one size down (branch trial, four threads)
+     - ECO stage on a copy of T2's routed design, sign-off's parasitics, slack, clocks, electrical and antenna checks (``runs/eco_stage.rst``)
+     - +0.067 (7)
+     - 0 (7)
+     - +0.028 (7)
+     - -
+     - -
+     - -
+   * - R12 routed
+     - 1bfbca5, ``make signoff`` of d9dc36f (release 1.1)
+     - detailed route; databases the same as T2's
+     - -0.254 (8)
+     - -4.38 (8)
+     - -0.106 (8)
+     - -
+     - 0 (6)
+     - -
+   * - R12 final
+     - as R12 routed
+     - ECO stage, GDS, views (the nine sums of T2), full sign-off and ``--release``, SIGNOFF PASS (``runs/signoff_R12.rst``)
+     - +0.032 (7)
+     - 0 (7)
+     - +0.027 (7)
+     - -
+     - -
+     - -
    * - s3-a
      - 19:55, speed script, 33,865 cells
      - placement (own folder)
@@ -499,9 +526,10 @@ stage and sign-off in ``signoff``. Run e3-j and the trials of the tree's
 buffers are recorded in ``useful_skew``, and run e3-k in
 ``signoff_clean``.
 
-The pictures are from run H (the commands of ``make images`` on its
-databases; the trial of ``728c004`` gave the same pixels): the placed picture (``dau_placed.png``) after
-placement, which is run D's, run F's and run H's placement, the routed picture
+The pictures are from run R12, release 1.1 (the commands of ``make images``
+on its databases): the placed picture (``dau_placed.png``) after placement,
+which is the placement of runs D, F, H, T2 and R12 (run R12's picture has
+the same pixels as run H's, so the file was kept), the routed picture
 (``dau_routed.png``) after the ECO stage, and the unit map
 (``dau_units.png``, ``flow/image_units.tcl``) with the cells of the final
 database coloured by unit. The channel nets run along the channels on
@@ -531,3 +559,4 @@ Records
    signoff_H
    signoff_T1
    signoff_T2
+   signoff_R12

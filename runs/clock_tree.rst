@@ -457,3 +457,18 @@ rest; the port registers among them are moved to the mean by about 40
 ``buf_2`` in front of their gates (``flow/useful_skew.tcl``), and the other
 early registers are left early, where repair found no path that needs them
 later.
+
+Release 1.1 (run R12, the clean ``make signoff`` of ``d9dc36f``) built the
+same tree database as run T2, file for file, so the figures of run T2 above
+are release 1.1's.
+
+The tree script has a limit that the hash unit's root gate already
+reaches. Its driver feeds the gate groups (at most eight gates each) and
+one register cluster, so the gate can take at most seven groups, 56 gates,
+within the fanout limit of eight. The hash unit has 55 today. Trial A3 of
+``runs/power.rst`` added six slot gates and the tree stage stopped with
+nine loads on ``ct_drv_66``; the trial's fix fed the register cluster from
+a group buffer, which made the unit's root-clock registers one buffer
+later and cost 0.5 ns of setup on the Hash_DRBG state. A change that adds
+gates under one root must give the tree another level of group buffers
+there, and the flow of release 1.1 does not.

@@ -365,3 +365,61 @@ within 22 ps of each other (2.388 to 2.410 ns at the slow corner on
 sign-off's extraction), so the path's margin is set by its logic and by the
 5% derates on the 0.39 ns of tree that launch and capture do not share, not
 by skew. The trial was not taken into the flow.
+
+Trial T2L: the leaf driver one size down
+----------------------------------------
+
+A register that needs less than one skew buffer can still be moved by the
+leaf buffer that drives its clock net. On run T2's final database,
+``u_hash/u_sha256/e[31]`` sits on the net of ``ct_leaf_193``, a ``buf_4``
+with eight registers. Swapped for a ``buf_2`` in a timing session on
+sign-off's extraction, the net's clock came 0.04 ns later, the worst setup
+slack rose from +0.032 to +0.064 ns (``e[31]`` +0.073 ns) and hold stayed
+at +0.027 ns, with 0.155 ns of slew at the slow corner. The other seven
+registers on the net have at least 0.196 ns of setup slack at their
+outputs and 0.17 ns of hold slack at their inputs after the swap. Sizing
+up cells on the path instead made it worse (``or4_2``, ``mux2_2`` or an
+``sdfrbpq_2`` at either end read -0.002 to +0.009 ns), because the
+path's ``a221oi``, ``nand3``, ``o21ai`` and ``xnor2`` gates come in one
+size only and each larger input loads them.
+
+The trial gives the ECO stage's register skew this step: a register whose
+shift is at least 0.02 ns but rounds to no buffer has its leaf driver
+swapped one size down (``buf_8`` to ``buf_4``, ``buf_4`` to ``buf_2``),
+provided that every sink of that net is a register clock pin and every
+other register on it has at least 0.15 ns of setup slack at its output and
+0.1 ns of hold slack at its input. The stage ran on a copy of run T2's
+routed design and its sign-off extraction, on four threads in place of
+twelve (a local edit), with the rest of the stage unchanged. Sign-off's
+``parasitics``, ``slack``, ``clocks``, ``electrical`` and ``antenna``
+checks ran on its final database in a folder of their own.
+
+.. list-table:: Run T2's ECO stage and trial T2L on the same routed design
+   :header-rows: 1
+
+   * - Figure
+     - Run T2
+     - Trial T2L
+   * - register skew for ``e[31]``
+     - no room in rounds 2 to 5 (in +0.034, out +0.101)
+     - round 2 ``ct_leaf_193`` to ``buf_2`` (in +0.030, out +0.101), round
+       3 one skew buffer (in +0.077, out +0.178); the stage stopped after
+       round 3
+   * - the stage's own estimate at its end, setup / hold (ns)
+     - +0.034 / +0.051
+     - +0.087 / +0.051
+   * - cells added, resized, removed
+     - 169, 79, 0
+     - 170, 82, 0
+   * - sign-off, setup / hold (ns)
+     - +0.032 / +0.027
+     - +0.067 / +0.028
+   * - worst setup endpoint at sign-off
+     - ``e[31]``
+     - ``word_q[30]``, then ``word_q[28]`` and ``a[30]``
+
+All five checks pass, ``clocks`` included. The trial gives back the setup
+margin of release 1.0 (+0.040 ns) with 0.027 ns to spare and keeps the
+better hold. It changes the flow, so the views must be built again from a
+twelve-thread run before it can go into a release; release 1.1 is built
+without it.

@@ -464,3 +464,137 @@ went from 41.04% (run T2's tree, the same estimate) to 40.88%, and it was
 not taken into the flow: the wires from the group buffers to the hash
 unit's gates are a small part of its tree, most of which is the register
 trees and the registers' own clock pins.
+
+Release 1.1: attempts on the hash unit
+--------------------------------------
+
+The designed tree is the first of the three new attempts that the hashing
+share allows. The second and third change the hash unit's RTL. Each was
+built as a trial on a branch of its own from the release's commit
+``d9dc36f``: the unit bench, the model check and sign-off's ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants`` checks first, then the
+flow to the routed, filled database on three threads (a local edit of the
+thread count), and sign-off's power check on that database before the ECO
+stage for each window (the ``signoff run --only power`` commands that
+``scripts/power_ratio.py`` starts, given the routed database with ``-D
+final=``). Run T2's routed database, which is release 1.1's, measured the
+same way is the baseline.
+
+.. list-table:: Standard cells before the ECO stage (mW, typical corner)
+   :header-rows: 1
+
+   * - Window
+     - Run T2 (release 1.1)
+     - Trial A2, control registers on leaf gates
+     - Trial A3, working variables in place
+   * - ``workload``
+     - 33.080
+     - 33.064
+     - 33.062
+   * - ``idle``
+     - 0.915 (2.77%)
+     - 0.941 (2.85%)
+     - 0.939 (2.84%)
+   * - ``hash``
+     - 13.489 (40.78%)
+     - 13.348 (40.37%)
+     - 13.871 (41.95%)
+   * - setup / hold on sign-off's extraction (ns)
+     - -0.254 / -0.106
+     - -0.701 / -0.257
+     - -0.530 / -0.002
+
+Run T2's final database, after the ECO stage, reads 40.91%, so the stage
+adds about 0.13 points; the trials were not taken through it.
+
+Trial A2: control registers on leaf gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 88 registers on the hash unit's root clock, 37 were moved onto leaf
+gates whose enables are exactly their load conditions. The message unit's
+``index``, ``bytes``, ``data_done``, ``marker_done`` and ``length_armed``
+(21 flops) share the gate of the previous-word register, renamed
+``u_take_icg``, whose enable ``start || take`` is open in 17.0% of busy
+cycles. The hash unit's ``step``, ``phase``, ``collect_count``,
+``write_step`` and ``instantiated`` (16 flops) get a new gate,
+``u_step_icg``, open on an accepted command, on a TRNG word and outside the
+idle, collect and digest-wait states (3.96% of busy cycles). Every moved
+flop keeps its reset and its next-state logic. ``produced`` and ``round``
+stay on the root clock, since a shared gate would be open in 73.9% of busy
+cycles. The engine's ``state`` and ``step`` were left too: a gate for them
+was the 57th under the root gate and stopped the tree stage at the fanout
+limit (``runs/clock_tree.rst``). ``position`` (16 flops), which can share the
+gate of the word registers, was left out of the measured commit by a
+mistake in the trial and should be gated in a next attempt. The unit bench (seeds 1 to 3), the model check, the top-level
+unit bench, xcheck (21 outputs, none unknown) and sign-off's bench (15 of
+15), coverage and mutants (the two known survivors) pass.
+
+The unit's registers clocked a busy cycle fell from 505.2 to 472.4 in the
+RTL simulation of the hash window (497.4 to 465.1 a core cycle in the
+routed database's activity), and the hash window lost 0.141 mW, 0.41
+points. The gating itself saved about 0.31 mW (0.163 mW in the moved
+flip-flops, 0.149 mW in tree buffers). About 0.27 mW went back because the
+SHA-256 engine synthesized differently although its source did not change:
+7,213 cells against 7,290, with a round-sum adder about 1.4 ns deeper,
+which took about 290 more repair buffers (1,113 to 1,404) and gave the
+trial's worst setup path (``word_q[8]`` to ``sum_q[31]``, -0.701 ns). A
+synthesis of release 1.1's RTL on three threads gives 7,290 cells, so the
+difference follows from the edits in the other two files and not from the
+thread count. Without it the hash window would read about 39.8% before the
+ECO stage; that figure is an estimate and was not measured. Idle rose by
+0.026 mW, in the ungated part of the tree, and was not traced. The ECO
+stage, the sign-off checks after it and ``scripts/power_ratio.py`` were
+not run on the trial. The attempt misses and was not merged.
+
+Trial A3: working variables that stay in place
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each half of the round keeps its head register (``a``, ``e``) and puts the
+older values in a ring of three 32-bit slots, each slot behind a gate of
+its own. On an event of the half only the oldest slot takes the old head,
+and one-hot marks, clocked with the half, select ``b``, ``c``, ``d`` and
+``f``, ``g``, ``h`` from the slots. The selects of ``next_h`` and
+``next_d`` are registered one cycle ahead. The registers clocked on an
+event fall from 128 to 73 in the ``e`` half and 67 in the ``a`` half. The
+unit bench (45 checks), the model check, the sign-off bench (15 of 15),
+coverage (lines 100%, branches 99.84%) and mutants (the same two survivors)
+pass. A simulation of the old and new engine side by side found no
+difference at the ports or in ``a`` to ``h`` over seven seeds of 400,000
+cycles. After a core reset in the middle of a hash, the unused values of
+``b`` to ``h`` come back in another order until the next round starts;
+the ports are the same.
+
+The flow needed one change. The hash unit's root gate now clocks 61 gates,
+whose eight group buffers and the register cluster gave the gate's driver
+nine loads, and ``flow/clock_tree.tcl`` stopped at the fanout limit of
+eight. The trial feeds the cluster from a group buffer in that case, which
+puts the unit's 91 root-clock registers one buffer later. The tree script
+of release 1.1 therefore takes at most seven gate groups under a root gate,
+which any RTL that adds leaf gates to the hash unit will reach.
+
+In the hash window the working-variable clock pins fell from 195.7 to
+107.0 a cycle (497.4 to 411.6 for the whole unit), and the SHA-256 engine's
+flip-flops from 5.34 to 4.74 mW. Its logic rose from 3.09 to 4.00 mW, of
+which 0.67 mW is buffers: the marks and selects switch on every event and
+each drives 32 to 96 multiplexer inputs, and placement added 437 buffers
+(1,080 to 1,517). The hashing share rose by 1.2 points. Timing got worse
+as well: the ``e`` round path is 7.07 ns against 6.68 ns, since synthesis
+merged the ``f`` and ``g`` selects into the choose function ahead of the
+adder (-0.377 ns into ``e``), the slot selects reach ``a`` at -0.32 ns, and
+the later register cluster leaves the Hash_DRBG state at -0.530 ns. The
+attempt misses and was not merged.
+
+Where the hashing share stands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three new attempts are recorded, and all miss 40%: the designed tree
+reads 40.91% on release 1.1's final database, trial A2 40.37% and trial A3
+41.95% before the ECO stage (against 40.78% for release 1.1 at the same
+point). The row stays in ``signoff/pending`` with release 1.1's 40.91%.
+What limits the figure is the hash unit itself, which is idle at full load
+and draws 11.3 of the hash window's 13.6 mW, most of it in the round's
+registers and adders. Trial A2 gives about 0.3 mW where the round's
+synthesis does not move; a next attempt would take A2 with ``position``
+back on a gate, a tree level under the hash root gate for more gates, and
+a check that the round adder synthesizes as before.
+

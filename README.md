@@ -12,91 +12,82 @@ ring runs at 50 MHz, asynchronous to it.
 
 ![Cells of the final layout by unit, with the six SRAMs (run H)](runs/dau_units.png)
 
-**Status: signed off (SIGNOFF PASS), release 1.0, with one specification
-target missed.** Run H, `make signoff` from a clean checkout of commit
-`9310043` (`runs/signoff_H.rst`), ended in **SIGNOFF PASS** with 30 checks
-passed, in both modes, at every corner, in the frozen outline, and
-`signoff run signoff/dau.toml --release` after it in **SIGNOFF PASS** with 31
-checks passed (release 1.0: built from commit `9310043`, recorded by commit `25caf6a`). Hashing power
-is 43.29% of full load against the specification's 40%: the project's own
-power check fails there, so `make signoff` exits with an error, and the miss
-stands in `signoff/pending`. Release notes: `doc/release.rst`.
+**Status: signed off (SIGNOFF PASS), release 1.1, with one specification
+target missed.** Release 1.1 builds the `core_clk` tree from the floorplan
+(`flow/clock_tree.tcl`: a trunk from the south pin to the band's centre, a
+balanced spine, gates at their loads with drivers, register trees grouped by
+eight; `runs/clock_tree.rst`). Run R12, `make signoff` from a clean checkout
+of commit `d9dc36f` (`runs/signoff_R12.rst`), ended in **SIGNOFF PASS** with
+30 checks passed, in both modes, at every corner, in the frozen outline, and
+`signoff run signoff/dau.toml --release` after it in **SIGNOFF PASS** with
+31 checks passed (release 1.1: built from commit `d9dc36f`, recorded by
+the commit that adds `runs/signoff_R12.rst`). Hashing power is 40.91% of full
+load against the specification's 40%: the project's own power check fails
+there, so `make signoff` exits with an error, and the miss stands in
+`signoff/pending`. Release notes: `doc/release.rst`.
 
-**Release 1.1, in progress: the clock tree designed from the floorplan.**
-`flow/clock_tree.tcl` builds the `core_clk` tree (a trunk from the south pin
-to the band's centre, a balanced spine, gates at their loads with drivers,
-register trees grouped by eight) in place of the tree builder's
-(`runs/clock_tree.rst`). Run T2, `make signoff` of commit `301b1b8` in a
-clean clone, passes every sign-off check except `rebuilt`, whose committed
-views were release 1.0's (`runs/signoff_T2.rst`); its views are committed
-from commit `bf2d187`, so a clean `make signoff` of that commit or a later
-one compares against them. Setup is +0.032 ns and hold +0.027 ns at
-sign-off, and hashing power 40.91% of full load (run T1: 40.93%). A clean
-`make signoff` of `bf2d187` rebuilt the same nine views before it was
-stopped, without a sign-off verdict (`runs/signoff_T2.rst`). Release 1.1 is
-not yet signed off: it needs a clean `make signoff` of the commit with these
-views, with `--record` and `--release` after it.
+Release 1.0 (built from commit `9310043`, recorded by commit `25caf6a`, run
+H) stays buildable from its commit; its figures are in `doc/release.rst`.
 
 ## Targets and results
 
-Figures are from run H (commit `9310043`, clean `make signoff`, twelve
-threads) unless the source says otherwise.
+Figures are from run R12 (release 1.1, commit `d9dc36f`, clean `make signoff`,
+twelve threads) unless the source says otherwise. Release 1.0's figures
+(run H) are in `doc/release.rst`.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at the slow corner (func), signed off | 7.30 ns, setup slack >= 0 | +0.040 ns | sign-off `slack` |
-| Hold, every corner and mode | >= 0 | +0.008 ns (fast), +0.028 ns (typical), +0.036 ns (slow) | sign-off `slack` |
+| Core clock at the slow corner (func), signed off | 7.30 ns, setup slack >= 0 | +0.032 ns | sign-off `slack` |
+| Hold, every corner and mode | >= 0 | +0.027 ns (fast), +0.075 ns (typical), +0.133 ns (slow) | sign-off `slack` |
 | 3,072-bit multiply x elements | <= 38,800 | 12,405 x 3 = 37,215 | bench `workload` |
 | Processing elements | 3 to 6 | 3 | bench `workload` |
 | Die outline, frozen | 1,993,000 to 1,994,000 um2 | 1,729.44 x 1,152.90 um, 1,993,871 um2 | sign-off `goals` |
 | Routing | Metal1 to Metal5, no overflow | global route 0 overflow, detailed route and ECO route 0 violations | flow logs, sign-off `routing` |
 | DRC (kit deck) | clean | pass (density and the SRAMs' insides are not checked by the deck) | sign-off `drc` |
-| LVS, antennas, IR drop (3% per rail) | pass | pass; IR drop 0.09% VDD, 0.19% VSS | sign-off `lvs`, `antenna`, `ir` |
+| LVS, antennas, IR drop (3% per rail) | pass | pass; IR drop 0.11% VDD, 0.12% VSS | sign-off `lvs`, `antenna`, `ir` |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | sign-off `electrical` |
-| Clock-pin slew at typical, port skew at port registers | <= 150 ps; 0.5 ns of the mean | pass; port registers -0.185 to +0.194 ns of the mean (slow) | sign-off `clocks`, `doc/integration_figures.rst` |
+| Clock-pin slew at typical, port skew at port registers | <= 150 ps; 0.5 ns of the mean | pass; port registers -0.322 to -0.012 ns of the mean (slow) | sign-off `clocks`, `doc/integration_figures.rst` |
 | Lock time, `LOCK` message and ring | <= 3 cycles | 1 core cycle, 2 ring cycles | bench `locks` |
 | Lock time, `test_mode` and core reset | at once | 0 cycles | bench `locks` |
 | APB filter latency | <= 3 added cycles | 3, also from idle | bench `apb`, `idle` |
-| Idle power / full load | <= 14% | 3.82% | `scripts/power_ratio.py` on the final database |
-| Hashing power / full load | <= 40% | **43.29%**, a miss | `scripts/power_ratio.py` on the final database |
+| Idle power / full load | <= 14% | 2.81% | `scripts/power_ratio.py` on the final database |
+| Hashing power / full load | <= 40% | **40.91%**, a miss | `scripts/power_ratio.py` on the final database |
 | Flops behind clock gates | >= 92% | 99.41% (5,421 of 5,453) | `scripts/flop_gating.sh`, final netlist |
 | No TopMetal2 shape, scan chains shift clean, no X after reset, floorplan | own checks | 0 shapes; 9 chains flushed, no enable rise on exit; 0 unknown outputs; floorplan passes | `scripts/check_topmetal2.py`, `scripts/run_scan_sim.sh`, `scripts/run_xcheck.sh`, `scripts/check_floorplan.tcl` |
 | Bench coverage | 90% lines and branches | pass | sign-off `coverage` |
 | Mutants caught | 85% of the draw, 70% of control | pass (survivors 6 and 13, `doc/testbench.rst`) | sign-off `mutants` |
-| Hand-off views rebuilt | equal to `views/` | pass; all nine views have the sums of `doc/release.rst` | sign-off `rebuilt`, `runs/signoff_H.rst` |
-| Clock insertion, `core_clk` mean (an aim, not a limit) | about 2.5 ns | 4.22 ns slow, 2.58 ns typical | `doc/integration_figures.rst` |
+| Hand-off views rebuilt | equal to `views/` | pass; all nine views have the sums of `doc/release.rst` | sign-off `rebuilt`, `runs/signoff_R12.rst` |
+| Clock insertion, `core_clk` mean (an aim, not a limit) | about 2.5 ns | 2.18 ns slow, 1.38 ns typical | `doc/integration_figures.rst` |
 
 ## Closed and open
 
-Closed in run H: every check of the sign-off command (RTL, bench, coverage
-and mutants, synthesis against its netlist, placement and macros, power
-grid, IR drop, antennas, routing, DRC, LVS, crossings and constraints,
-setup and hold in both modes at every corner, clocks, electrical limits,
-the frozen outline, the planted faults and the rebuilt views), idle power
-and flop gating. Run H's flow repeated run F's databases file for file from
-synthesis to the routed design, and its ECO stage built the same database
-as the trial of `728c004` on run D's routed design.
+Closed in run R12 (release 1.1): every check of the sign-off command (RTL,
+bench, coverage and mutants, synthesis against its netlist, placement and
+macros, power grid, IR drop, antennas, routing, DRC, LVS, crossings and
+constraints, setup and hold in both modes at every corner, clocks,
+electrical limits, the frozen outline, the planted faults and the rebuilt
+views), idle power and flop gating. Run R12 built the same databases as
+runs T2 and R11, file for file from placement to the final database, and
+the same nine views.
 
 Open:
 
-- hashing power, 43.29% against 40% in release 1.0 (`signoff/pending`).
-  With the designed tree run T1 reads 40.93% and run T2 40.91% on the final
-  database (`runs/power.rst`): the hash unit's round registers, their
-  logic and the trees under their gates draw about 11.3 of the hash
-  window's 13.6 mW, and the hash unit is idle in the full-load window, so
-  only a cut in the hash unit itself moves the ratio now. The next levers
-  are the hash unit's control registers on its root gate and a round that
-  clocks fewer registers (RTL changes);
-- release 1.1's sign-off: the clean `make signoff` of the commit that holds
-  run T2's views, then `--record` and `--release`;
-- setup margin: +0.032 ns in run T2 against release 1.0's +0.040 ns, on one
-  path of the hash round (`u_hash/u_sha256/e[6]` to `e[31]`), which the ECO
-  stage's skew cannot balance further (`runs/eco_stage.rst`); hold is
-  +0.027 ns against +0.008 ns;
-- the designed tree's mean insertion is 2.30 ns at the slow corner on run
-  T1's final database (flow extraction), against 4.37 ns for run H on the
-  same report; port branches are centred on the mean by about 40 `buf_2`
-  in front of their gates (`runs/clock_tree.rst`).
+- hashing power, 40.91% against 40% (`signoff/pending`; release 1.0:
+  43.29%). The hash unit's round registers, their logic and the trees under
+  their gates draw about 11.3 of the hash window's 13.6 mW, and the hash
+  unit is idle in the full-load window, so only a cut in the hash unit
+  itself moves the ratio now. The three new attempts are recorded in
+  `runs/power.rst`: the designed tree (40.91%, release 1.1), and two RTL
+  trials measured before the ECO stage against release 1.1's 40.78% at the
+  same point, the hash unit's control registers on leaf gates (A2, 40.37%)
+  and working variables that stay in place (A3, 41.95%). Neither trial is
+  merged;
+- setup margin: +0.032 ns in release 1.1 against release 1.0's +0.040 ns,
+  on one path of the hash round (`u_hash/u_sha256/e[6]` to `e[31]`); hold is
+  +0.027 ns against +0.008 ns. Trial T2L, the ECO stage with the leaf clock
+  driver of `e[31]` one size down, read +0.067 ns and +0.028 ns at sign-off
+  on a copy of run T2's routed design (`runs/eco_stage.rst`); it changes the
+  flow and its views, so it is not in release 1.1.
 
 Mutants 6 and 13 survive and cannot be seen at the ports
 (`doc/testbench.rst`).
@@ -143,5 +134,5 @@ The flow runs on twelve threads. `doc/` holds the specification, interface,
 integration notes, views, power figures, testbench, design review and release notes;
 `runs/` holds the run table (`runs/README.rst`), the run records and the
 pictures; `views/` holds the committed hand-off views, from run T2 since
-commit `bf2d187` (release 1.0's are those of its build commit `9310043`),
+commit `bf2d187`, which release 1.1 ships (release 1.0's are those of its build commit `9310043`),
 which sign-off compares with each rebuild.
