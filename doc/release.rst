@@ -9,7 +9,7 @@ Release 1.1
 -----------
 
 Release 1.1 of ``dau_top`` is built from commit ``d9dc36f`` and recorded by
-commit ``RECORDCOMMIT``. It has release 1.0's RTL (frozen at ``1bfbca5``),
+commit ``89f8c13``. It has release 1.0's RTL (frozen at ``1bfbca5``),
 outline, macros, modes, limits and testbench. What changed is the
 ``core_clk`` tree, which the flow now builds from the floorplan
 (``flow/clock_tree.tcl``), and the ECO stage's aim. The last commit that

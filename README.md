@@ -21,7 +21,7 @@ of commit `d9dc36f` (`runs/signoff_R12.rst`), ended in **SIGNOFF PASS** with
 30 checks passed, in both modes, at every corner, in the frozen outline, and
 `signoff run signoff/dau.toml --release` after it in **SIGNOFF PASS** with
 31 checks passed (release 1.1: built from commit `d9dc36f`, recorded by
-the commit that adds `runs/signoff_R12.rst`). Hashing power is 40.91% of full
+commit `89f8c13`). Hashing power is 40.91% of full
 load against the specification's 40%: the project's own power check fails
 there, so `make signoff` exits with an error, and the miss stands in
 `signoff/pending`. Release notes: `doc/release.rst`.
