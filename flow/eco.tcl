@@ -534,12 +534,52 @@ set ::dau_eco_setup_target 0.08
 # slow corner on sign-off's extraction; with the nominal 0.10 ns, a register 0.05 ns short
 # of balance was left as it was (run T1, u_hash/u_sha256/e[31])
 set ::dau_register_skew_step 0.075
+
+# A register that needs less than one skew buffer gets its leaf driver one size down, which
+# delays that leaf net by about 0.04 ns at the slow corner (buf_4 to buf_2 under
+# u_hash/u_sha256/e[31] on run T2's final database). Every other register of the net must
+# have the setup slack at its output and the hold slack at its input to give.
+set ::dau_leaf_smaller [dict create sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2]
+proc dau_leaf_to_resize {clock name} {
+    set net [$clock getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![dict exists $::dau_leaf_smaller [[$driver getMaster] getName]]} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $driver} {
+            continue
+        }
+        if {![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+            return ""
+        }
+        set sink [string map {\\ {}} [$inst getName]]
+        if {$sink eq $name} {
+            continue
+        }
+        set data [sta::find_pin $sink/D]
+        set output [sta::find_pin $sink/Q]
+        if {$data eq "NULL" || $data eq "" || $output eq "NULL" || $output eq ""
+                || [get_property $output slack_max] < 0.15 || [get_property $data slack_min] < 0.1} {
+            return ""
+        }
+    }
+    return $driver
+}
+
 proc dau_register_skew {pass} {
     global block
     set ports [dau_port_registers]
     set zones [dau_stack_zones]
     set moved 0
     set chosen {}
+    set resized {}
     set seen [dict create]
     # Endpoint names first: a timing query between the paths found and their reading
     # stopped the timer (an assertion in its graph)
@@ -577,6 +617,16 @@ proc dau_register_skew {pass} {
         set shift [expr {min($::dau_skew_limit, ($out - $in) / 2.0, $hold + 0.05, 0.15 - $in)}]
         set count [expr {int(round($shift / $::dau_register_skew_step))}]
         if {$count < 1} {
+            set driver ""
+            if {$shift >= 0.02} {
+                set driver [dau_leaf_to_resize $clock $name]
+            }
+            if {$driver ne "" && ![dict exists $seen [$driver getName]]} {
+                dict set seen [$driver getName] 1
+                lappend resized [list $driver [format "eco: register skew pass %d, %-50s in %6.3f out %6.3f hold %6.3f: leaf driver %s one size down" \
+                    $pass $name $in $out $hold [$driver getName]]]
+                continue
+            }
             puts [format "eco: register skew pass %d, %-50s in %6.3f out %6.3f hold %6.3f: no room" $pass $name $in $out $hold]
             continue
         }
@@ -588,6 +638,12 @@ proc dau_register_skew {pass} {
     foreach item $chosen {
         lassign $item clock count message
         dau_delay_branch $clock $count
+        puts $message
+        incr moved
+    }
+    foreach item $resized {
+        lassign $item driver message
+        $driver swapMaster [[ord::get_db] findMaster [dict get $::dau_leaf_smaller [[$driver getMaster] getName]]]
         puts $message
         incr moved
     }
