@@ -301,9 +301,9 @@ Hand-off views
 
 ``make views`` builds the views from the final routed database into
 ``build/views/``. :doc:`views` describes how they are made and checked. The
-LEF, Liberty and SDC files committed in ``views/`` are those of release 1.1:
-run R12, the clean ``make signoff`` of commit ``d9dc36f``, built them again
-byte for byte (``runs/signoff_R12.rst``), and :doc:`release` gives the
+LEF, Liberty and SDC files of release 1.1 are those committed in ``views/``
+at its build commit ``d9dc36f``: run R12, the clean ``make signoff`` of that
+commit, built them again byte for byte (``runs/signoff_R12.rst``), and :doc:`release` gives the
 SHA-256 sum of every view. The figures below come from run R12. The
 insertion is about half of release 1.0's, because release 1.1 builds its
 ``core_clk`` tree from the floorplan, so a chip that was balanced to

@@ -90,13 +90,14 @@ What stays open
   path of the hash round (``u_hash/u_sha256/e[6]`` to ``e[31]``). A
   smaller leaf buffer for that register's clock, tried on a copy of the
   routed design, gives the margin back (``runs/eco_stage.rst``); it is not
-  in this release.
+  in this release. It is in the flow from commit ``3fc1443``, with views
+  built by that flow's ECO stage on run T2's routed design.
 
 Views
 ~~~~~
 
 The LEF, both Liberty files and both SDC files are committed in ``views/``
-(from commit ``bf2d187``), and the sign-off command's ``rebuilt`` check
+at the build commit (from commit ``bf2d187``), and the sign-off command's ``rebuilt`` check
 compares them with each rebuild. Run R12 gave these SHA-256 sums, the same
 as runs T2 and R11:
 

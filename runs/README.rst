@@ -447,6 +447,15 @@ committed; later runs name a commit.
      - -
      - -
      - -
+   * - T2L12 final
+     - as T2 routed, ECO stage of 3fc1443 (twelve threads)
+     - ECO stage and views on a copy of T2's routed design (views committed), sign-off's parasitics, slack, clocks, electrical and antenna checks; the same database as T2L (``runs/eco_stage.rst``)
+     - +0.067 (7)
+     - 0 (7)
+     - +0.028 (7)
+     - -
+     - -
+     - -
    * - R12 routed
      - 1bfbca5, ``make signoff`` of d9dc36f (release 1.1)
      - detailed route; databases the same as T2's

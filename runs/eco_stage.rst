@@ -423,3 +423,14 @@ margin of release 1.0 (+0.040 ns) with 0.027 ns to spare and keeps the
 better hold. It changes the flow, so the views must be built again from a
 twelve-thread run before it can go into a release; release 1.1 is built
 without it.
+
+The step is in the flow from commit ``3fc1443``. Run T2L12 ran that
+commit's ECO stage on another copy of run T2's routed design, on the
+flow's twelve threads (00:10 to 00:31 including the views): it built the
+same final database as trial T2L on four threads, file for file (SHA-1
+``c43016ae``), and sign-off's ``parasitics``, ``slack``, ``clocks``,
+``electrical`` and ``antenna`` checks read the same +0.067 ns and
++0.028 ns. Its views, stamped with ``3fc1443``, are committed in
+``views/``, so that a clean ``make signoff`` of that state compares with
+them. That clean run, which would make the next release, has not been
+made.

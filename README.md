@@ -29,6 +29,14 @@ there, so `make signoff` exits with an error, and the miss stands in
 Release 1.0 (built from commit `9310043`, recorded by commit `25caf6a`, run
 H) stays buildable from its commit; its figures are in `doc/release.rst`.
 
+**After release 1.1, not signed off.** Commit `3fc1443` lets the ECO stage
+give a register that needs less than one skew buffer its leaf clock driver
+one size down, which gives the setup margin back: +0.067 ns setup and
++0.028 ns hold at sign-off on a copy of run T2's routed design (trial T2L,
+`runs/eco_stage.rst`). `views/` holds the views that this ECO stage built
+on twelve threads (run T2L12). A clean `make signoff` of this state has not
+been run, so the figures below are release 1.1's.
+
 ## Targets and results
 
 Figures are from run R12 (release 1.1, commit `d9dc36f`, clean `make signoff`,
@@ -87,7 +95,9 @@ Open:
   +0.027 ns against +0.008 ns. Trial T2L, the ECO stage with the leaf clock
   driver of `e[31]` one size down, read +0.067 ns and +0.028 ns at sign-off
   on a copy of run T2's routed design (`runs/eco_stage.rst`); it changes the
-  flow and its views, so it is not in release 1.1.
+  flow and its views, so it is not in release 1.1. It is in the flow from
+  `3fc1443` with its views committed; the clean `make signoff` and
+  `--release` of that state remain to be run.
 
 Mutants 6 and 13 survive and cannot be seen at the ports
 (`doc/testbench.rst`).
@@ -133,6 +143,6 @@ that it changed (`runs/eco_stage.rst`); each names its inputs in its header.
 The flow runs on twelve threads. `doc/` holds the specification, interface,
 integration notes, views, power figures, testbench, design review and release notes;
 `runs/` holds the run table (`runs/README.rst`), the run records and the
-pictures; `views/` holds the committed hand-off views, from run T2 since
-commit `bf2d187`, which release 1.1 ships (release 1.0's are those of its build commit `9310043`),
+pictures; `views/` holds the committed hand-off views, built by run T2L12
+from the sources of commit `3fc1443` (release 1.1's are those of its build commit `d9dc36f`, release 1.0's those of `9310043`),
 which sign-off compares with each rebuild.
