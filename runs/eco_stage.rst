@@ -434,3 +434,17 @@ same final database as trial T2L on four threads, file for file (SHA-1
 ``views/``, so that a clean ``make signoff`` of that state compares with
 them. That clean run, which would make the next release, has not been
 made.
+
+Run T2L12's nine views, with their SHA-256 sums (the first five committed in ``views/``):
+
+::
+
+    2fa8009360148a5ed835bf2c155ce065d5b14aefa485ec436d8bbfa7d81cb4f8  dau_func.sdc
+    71aca7a57e2b64215e38fa1157b405d4dcc5d16fa1a121c189886d433150deb9  dau_shift.sdc
+    099ecd1d5c7f2cb6eb988f2f7901c8285ce28a092a67b23ccebfb3acdd9cfb7b  dau_top.gds
+    3c512c82455bbe4d98106cbf3e2c55695f025cd6d84539b2f3fbf3973b708c0e  dau_top.lef
+    2e71892d751a673b5a48cc7ac79a0fd6f49f404bc6b4f7acfa945dd4cf6ca703  dau_top.v
+    90c7c301505385f3c3a50ec3e3c218cb32eeafb8032a0709e7096e579cc63ce9  dau_top_fast.lib
+    5f15d3837349f399e798a1803e4caa0a01373854d461e37e7bb282732b8f7a41  dau_top_fast.spef
+    2b489c16d44ebed3111c2805685e98868319aa5c26f4ff54b2c4f0dc63757994  dau_top_slow.lib
+    ea42e961e850bb297215d70dbf75ec58e6aa5a3c2e19f7800f8bbdc9e22a7abe  dau_top_slow.spef
