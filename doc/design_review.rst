@@ -217,8 +217,8 @@ results measured so far follow the table. P7, P8 and P12 were found by the runs.
        built by grouping eight at a time, balance by the depth of each
        branch. The tree builder builds ``ring_clk`` only.
      - ``runs/clock_tree.rst`` (trials T-a to T-g at the tree stage), runs
-       T1, T2 and R12 (``runs/signoff_T1.rst``, ``runs/signoff_T2.rst``,
-       ``runs/signoff_R12.rst``).
+       T1, T2, R12 and R13 (``runs/signoff_T1.rst``, ``runs/signoff_T2.rst``,
+       ``runs/signoff_R12.rst``, ``runs/signoff_R13.rst``).
 
 Results so far
 --------------
@@ -289,8 +289,14 @@ Results so far
        database, the tree 2.97 mW of the hash window. Still a miss, pending.
        Two RTL trials, measured before the ECO stage against 40.78% for
        release 1.1 there: control registers on leaf gates (A2) 40.37%,
-       working variables in place (A3) 41.95%; neither merged.
-     - ``runs/power.rst``, ``doc/power.rst``, ``runs/signoff_R12.rst``
+       working variables in place (A3) 41.95%; neither merged. Release 1.2
+       (run R13) reads 40.90% and 2.81%. Trial A2b (A2 with ``position``
+       gated) reads 40.14% before the ECO stage, on a die that the flow
+       sized below the frozen outline. A probe of cell downsizing on
+       release 1.1's final database raised the share from 41.34% to 41.58%
+       on its own estimate.
+     - ``runs/power.rst``, ``doc/power.rst``, ``runs/signoff_R12.rst``,
+       ``runs/signoff_R13.rst``
    * - P10
      - The fitted values read within 8 ps of sign-off at placement on run
        e3-k's layout. Run C, with them in every stage, reached -0.67 ns
@@ -320,8 +326,10 @@ Results so far
        Release 1.1 signs off at +0.032 ns setup and +0.027 ns hold (release
        1.0: +0.040 and +0.008 ns); trial T2L, the leaf clock driver of
        ``e[31]`` one size down, reads +0.067 ns setup on run T2's routed
-       design and is not in the release.
+       design. It is in the ECO stage from ``3fc1443``, and release 1.2
+       (run R13, clean ``make signoff`` of ``589a3b1``) signs off at
+       +0.067 ns setup and +0.028 ns hold with the same tree.
      - ``runs/clock_tree.rst``, ``runs/eco_stage.rst``,
-       ``runs/signoff_R12.rst``
+       ``runs/signoff_R12.rst``, ``runs/signoff_R13.rst``
 
 All bench figures are from the sign-off bench check of this commit's RTL.

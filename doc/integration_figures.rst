@@ -1,9 +1,9 @@
-.. Generated from run R12, commit d9dc36f by: DAU_RUN="run R12, commit d9dc36f" DAU_DB=build/flow/results/ihp-sg13g2/dau/eco/6_final.odb DAU_SPEF_DIR=build/flow/signoff-final/parasitics python3 scripts/integration_figures.py
+.. Generated from run R13, commit 589a3b1 by: DAU_RUN="run R13, commit 589a3b1" DAU_DB=build/flow/results/ihp-sg13g2/dau/eco/6_final.odb DAU_SPEF_DIR=build/flow/signoff-final/parasitics python3 scripts/integration_figures.py
 
 Outline
 ~~~~~~~
 
-.. list-table:: Outline (run R12, commit d9dc36f)
+.. list-table:: Outline (run R13, commit 589a3b1)
    :header-rows: 1
 
    * - Item
@@ -27,7 +27,7 @@ Signal pins
 
 Positions run along the edge from its south or west end, measured at pin centres.
 
-.. list-table:: Signal pins by edge and layer, 745 in all (run R12, commit d9dc36f)
+.. list-table:: Signal pins by edge and layer, 745 in all (run R13, commit 589a3b1)
    :header-rows: 1
 
    * - Edge
@@ -118,7 +118,7 @@ Positions run along the edge from its south or west end, measured at pin centres
 Supply pins
 ~~~~~~~~~~~
 
-.. list-table:: Supply straps over the full die height (run R12, commit d9dc36f)
+.. list-table:: Supply straps over the full die height (run R13, commit 589a3b1)
    :header-rows: 1
 
    * - Net
@@ -148,7 +148,7 @@ Clock insertion
 
 Arrivals are in ``func`` mode, counted from the clock pin with no driving cell on it, and taken midway between the early and the late arrival (5% derates) at each register's clock pin. Port registers are those that launch or capture a path from or to a data port, and their spread is given against the mean.
 
-.. list-table:: Clock insertion at the registers, ns (run R12, commit d9dc36f)
+.. list-table:: Clock insertion at the registers, ns (run R13, commit 589a3b1)
    :header-rows: 1
 
    * - Clock
@@ -166,15 +166,15 @@ Arrivals are in ``func`` mode, counted from the clock pin with no driving cell o
      - 2.175
      - 2.901
      - 1.751
-     - 844, -0.322 to -0.012
+     - 844, -0.322 to -0.019
    * - ``core_clk``
      - typical (1.20 V, 25 C)
      - 5,389
      - 0.739
-     - 1.382
+     - 1.383
      - 1.827
      - 1.088
-     - 844, -0.201 to -0.005
+     - 844, -0.201 to -0.012
    * - ``core_clk``
      - fast (1.32 V, -40 C)
      - 5,389
@@ -182,7 +182,7 @@ Arrivals are in ``func`` mode, counted from the clock pin with no driving cell o
      - 0.931
      - 1.233
      - 0.721
-     - 844, -0.134 to -0.002
+     - 844, -0.134 to -0.009
    * - ``ring_clk``
      - slow (1.08 V, 125 C)
      - 64
@@ -208,7 +208,7 @@ Arrivals are in ``func`` mode, counted from the clock pin with no driving cell o
      - 0.069
      - 33, -0.049 to +0.018
 
-.. list-table:: SRAM clock pins (A_CLK), arrival and, in brackets, lead on the mean register arrival, ns (run R12, commit d9dc36f)
+.. list-table:: SRAM clock pins (A_CLK), arrival and, in brackets, lead on the mean register arrival, ns (run R13, commit 589a3b1)
    :header-rows: 1
 
    * - SRAM
@@ -224,7 +224,7 @@ Arrivals are in ``func`` mode, counted from the clock pin with no driving cell o
      - 1.212 (0.171)
      - 0.832 (0.098)
    * - ``u_mem_s``
-     - 1.898 (0.277)
+     - 1.898 (0.278)
      - 1.227 (0.156)
      - 0.842 (0.088)
    * - ``u_mem_t0``
@@ -232,7 +232,7 @@ Arrivals are in ``func`` mode, counted from the clock pin with no driving cell o
      - 1.028 (0.355)
      - 0.704 (0.227)
    * - ``u_mem_t1``
-     - 1.591 (0.584)
+     - 1.591 (0.585)
      - 1.022 (0.361)
      - 0.698 (0.233)
    * - ``u_mem_x``
@@ -243,7 +243,7 @@ Arrivals are in ``func`` mode, counted from the clock pin with no driving cell o
 Scan chains
 ~~~~~~~~~~~
 
-.. list-table:: Scan chains as stitched, 5,449 flops of 5,449 scan flops (run R12, commit d9dc36f)
+.. list-table:: Scan chains as stitched, 5,449 flops of 5,449 scan flops (run R13, commit 589a3b1)
    :header-rows: 1
 
    * - Chain

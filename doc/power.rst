@@ -15,12 +15,15 @@ each window, annotated on every pin; glitches are left out, since that
 simulation has no cell delays. ``scripts/power_ratio.py`` starts one power
 run a window on the final database (``build/power-WINDOW/``).
 
-The figures of release 1.1 are from the final database of run R12, the
-clean ``make signoff`` of commit ``d9dc36f`` (``runs/signoff_R12.rst``).
+The figures of release 1.2 are from the final database of run R13, the
+clean ``make signoff`` of commit ``589a3b1`` (``runs/signoff_R13.rst``).
 Release 1.0's figures, from run H (commit ``9310043``), stand beside them.
-The two releases have the same RTL, outline and testbench. They differ in
-the clock tree, which release 1.1 builds from the floorplan
-(``runs/clock_tree.rst``), and in the ECO stage.
+The releases have the same RTL, outline and testbench. Release 1.1 and
+later build the clock tree from the floorplan (``runs/clock_tree.rst``).
+Release 1.2 differs from release 1.1 only in the ECO stage, which sizes
+one leaf clock buffer down and repairs timing from there. Every unit and
+group figure on this page is within 0.001 mW of release 1.1's (run R12),
+and the hashing share is 40.90% against 40.91%.
 
 Ratios
 ------
@@ -29,14 +32,14 @@ Ratios
    :header-rows: 1
 
    * - Window
-     - Standard cells, 1.1 (mW)
+     - Standard cells, 1.2 (mW)
      - Standard cells, 1.0 (mW)
      - SRAMs (mW)
-     - Share of full load, 1.1
+     - Share of full load, 1.2
      - Share of full load, 1.0
      - Limit
    * - ``workload``
-     - 33.18
+     - 33.19
      - 35.51
      - 15.04
      - 100%
@@ -50,10 +53,10 @@ Ratios
      - 3.82%
      - at most 14%
    * - ``hash``
-     - 13.58
+     - 13.57
      - 15.37
      - 0.17
-     - 40.91%
+     - 40.90%
      - 43.29%
      - at most 40%
 
@@ -65,7 +68,7 @@ in both releases.
 By group
 --------
 
-.. list-table:: Standard cells by group, mW, release 1.1 (release 1.0 in parentheses)
+.. list-table:: Standard cells by group, mW, release 1.2 (release 1.0 in parentheses)
    :header-rows: 1
 
    * - Group
@@ -106,7 +109,7 @@ SRAMs (``scripts/leakage.tcl`` on the same final database).
 By unit
 -------
 
-.. list-table:: Standard cells and SRAMs by unit, mW, release 1.1 (release 1.0 in parentheses)
+.. list-table:: Standard cells and SRAMs by unit, mW, release 1.2 (release 1.0 in parentheses)
    :header-rows: 1
 
    * - Unit
@@ -159,13 +162,13 @@ working variables are clocked in 78% of the window's cycles, its 191 word,
 constant and schedule-sum registers in 67%, and its 88 control registers
 on the unit's root gate in every cycle that the unit is busy: 497 of its
 clock pins toggle in a mean core cycle, for 205 registers that change
-value. In release 1.1 the unit's flip-flops draw 5.86 mW of the window,
+value. In release 1.2 the unit's flip-flops draw 5.86 mW of the window,
 its logic 3.56 mW and the tree under its gates 1.76 mW. A register whose
 clock pin toggles draws about 6 uW at 137 MHz from the clock alone.
 
 The hash unit is idle in the ``workload`` window, so the ratio falls only
 by what the hash window loses. A 40% figure needs 0.30 mW less in that
-window, and the 38% aim 0.97 mW less. The tree is no longer the lever,
+window, and the 38% aim 0.96 mW less. The tree is no longer the lever,
 since what is left of it under the hash unit is mostly the register trees
 and the registers' own clock pins. What remains is in the hash unit
 itself: its control registers, which a leaf gate could hold while they do
@@ -174,6 +177,8 @@ variables that stay in place and are addressed by a rotating pointer.
 Two such changes were tried on trial layouts and not merged. Control
 registers on leaf gates read 40.37% and working variables kept in place
 41.95%, both before the ECO stage, where release 1.1 reads 40.78%.
+Downsizing cells where setup slack allows was probed on release 1.1's
+final database and raises the share, since it saves more at full load.
 ``runs/power.rst`` records every attempt with its figures.
 
 Everything else that runs in the hash window was cut back at its cause: the

@@ -5,6 +5,150 @@ Each release is named by the commit that it is built from and the commit
 that records its sign-off run. Release 1.0 can still be built from its own
 commit.
 
+Release 1.2
+-----------
+
+Release 1.2 of ``dau_top`` is built from commit ``589a3b1`` and recorded by
+the commit that adds ``runs/signoff_R13.rst``. It has the RTL (frozen at ``1bfbca5``), outline,
+macros, modes, limits, testbench and designed clock tree of release 1.1.
+What changed is the ECO stage: a register that needs less than one skew
+buffer has its leaf clock driver sized one step down, where the other
+registers on that leaf net have the slack to give (commit ``3fc1443``,
+``runs/eco_stage.rst``). That gives back the setup margin that release 1.1
+lost. The last commit that changed what the views are built from is
+``3fc1443``, which the views' headers name; the commits after it add
+views, records and documents only.
+
+Run R13 made the release figures: ``make signoff`` in a fresh clone of
+``589a3b1`` with an empty build folder, on twelve threads, with no change
+to its checkout, followed in the same clone by ``signoff run
+signoff/dau.toml --release`` (``runs/signoff_R13.rst``).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dau.toml --record`` of run R13 ended in **SIGNOFF
+PASS** with 30 checks passed, and ``signoff run signoff/dau.toml
+--release`` after it in **SIGNOFF PASS** with 31 (its ``record`` check
+compares every figure with ``runs/signoff.csv``, and it plants the
+release-only fault too). Signed off are:
+
+- the RTL against the specification's testbench, its coverage and mutants,
+  and the netlist against the RTL (``bench``, ``coverage``, ``mutants``,
+  ``rtl``, ``equiv``, ``gatesim``);
+- timing in ``func`` and ``shift`` at the slow, typical and fast corners
+  with sign-off's own extraction: setup +0.067 ns at the slow corner, hold
+  +0.028 ns at the fast corner; clocks, port budgets, electrical limits,
+  constraints and exceptions;
+- the layout: placement and macros, the power grid and IR drop, routing,
+  antennas, the kit's DRC deck, LVS, and the frozen outline of
+  1,729.44 x 1,152.90 um;
+- the planted faults of ``signoff/dau.toml`` and the committed views, which
+  equal the rebuilt ones.
+
+The project's own checks on run R13: no TopMetal2 shape, floorplan as
+specified (51 of 51), no unknown control output after reset, nine scan
+chains that flush with no enable rise on exit, 99.41% of flops behind clock
+gates, idle power 2.81% of full load.
+
+Against releases 1.0 and 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run H)
+     - Release 1.1 (run R12)
+     - Release 1.2 (run R13)
+   * - setup at the slow corner, hold at the fast corner (ns)
+     - +0.040, +0.008
+     - +0.032, +0.027
+     - +0.067, +0.028
+   * - cells that the ECO stage added, resized
+     - 400, 105
+     - 169, 79
+     - 170, 82
+   * - ``core_clk`` mean register insertion, slow / typical / fast (ns)
+     - 4.22 / 2.58 / 1.68
+     - 2.18 / 1.38 / 0.93
+     - 2.18 / 1.38 / 0.93
+   * - idle and hashing power, share of full load
+     - 3.82%, 43.29%
+     - 2.81%, 40.91%
+     - 2.81%, 40.90%
+
+Release 1.2's databases up to the routed design are the same files as
+release 1.1's (placement SHA-1 ``9fbee889``, tree ``201f1bdb``, routed
+``7fce22aa``). Only the ECO stage's result differs (``c43016ae``).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Hashing power is 40.90% of full load, against the specification's 40%
+  (``signoff/pending``, :doc:`power`). The hash unit draws 11.3 mW of the
+  window's 13.6 mW and is idle at full load, so only a cut in the hash unit
+  moves the ratio now. The three new attempts that release 1.1 recorded
+  stand (``runs/power.rst``), and a probe of cell downsizing on release
+  1.1's final database raised the share. Trial A2b, after release 1.1,
+  read 40.14% before the ECO stage on a die that the flow sized below the
+  frozen outline. ``make signoff`` exits with an error because of this
+  check, while the sign-off command passes.
+
+Views
+~~~~~
+
+The LEF, both Liberty files and both SDC files are committed in ``views/``
+at the build commit (from commit ``9df87ed``), and the sign-off command's
+``rebuilt`` check compares them with each rebuild. Run R13 gave these
+SHA-256 sums, the same as run T2L12:
+
+.. code-block:: text
+
+   2fa8009360148a5ed835bf2c155ce065d5b14aefa485ec436d8bbfa7d81cb4f8  dau_func.sdc
+   71aca7a57e2b64215e38fa1157b405d4dcc5d16fa1a121c189886d433150deb9  dau_shift.sdc
+   099ecd1d5c7f2cb6eb988f2f7901c8285ce28a092a67b23ccebfb3acdd9cfb7b  dau_top.gds
+   3c512c82455bbe4d98106cbf3e2c55695f025cd6d84539b2f3fbf3973b708c0e  dau_top.lef
+   2e71892d751a673b5a48cc7ac79a0fd6f49f404bc6b4f7acfa945dd4cf6ca703  dau_top.v
+   90c7c301505385f3c3a50ec3e3c218cb32eeafb8032a0709e7096e579cc63ce9  dau_top_fast.lib
+   5f15d3837349f399e798a1803e4caa0a01373854d461e37e7bb282732b8f7a41  dau_top_fast.spef
+   2b489c16d44ebed3111c2805685e98868319aa5c26f4ff54b2c4f0dc63757994  dau_top_slow.lib
+   ea42e961e850bb297215d70dbf75ec58e6aa5a3c2e19f7800f8bbdc9e22a7abe  dau_top_slow.spef
+
+The GDS and SPEF carry no dates (:doc:`views`). The timing models differ
+from release 1.1's by the ECO stage's changes only. The clock insertion
+in their arcs is release 1.1's to within a few picoseconds
+(:doc:`integration`), so a chip balanced to release 1.1 needs no new
+balance, but its timing must be run again with these models.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The timing margins are thin: setup +0.067 ns at the slow corner and hold
+  +0.028 ns at the fast corner, after the ECO stage (``runs/eco_stage.rst``).
+- The mean insertion is 2.18 ns at the slow corner, near the aim of about
+  2.5 ns, and the spread over all registers is 1.75 ns at the slow corner,
+  as in release 1.1 (``runs/clock_tree.rst``).
+- ``flow/outline.tcl`` derives the die from the synthesized area at 53%
+  utilization. The release RTL gives the frozen outline, but an RTL change
+  that moves the area moves the die, and only sign-off's ``goals`` check
+  then stops it (trial A2b, ``runs/power.rst``).
+- Synthesis of the SHA-256 engine depends on the order of Yosys's names,
+  which edits in other modules move, and the round-sum adder can map
+  1.4 ns deeper with the same source (``runs/power.rst``).
+- The tree script takes at most 56 gates under one root gate within the
+  fanout limit of eight, and the hash unit has 55 (``runs/clock_tree.rst``).
+- The sign-off ``rtl`` check proves all but 2 of 18,109 compare points, as
+  in releases 1.0 and 1.1; ``u_mont.product_b0[15]`` and
+  ``u_mont.q_next[15]`` rest on random runs.
+- The kit's DRC deck does not check density or the SRAMs' insides, and LVS
+  treats the SRAMs as black boxes.
+- IR drop is static, with ideal supplies on every TopMetal1 supply pin.
+- The power figures come from a simulation without cell delays, so glitch
+  power is left out.
+- Mutants 6 and 13 of the sign-off command's draw survive; neither can be
+  seen at the ports (:doc:`testbench`).
+- No silicon exists: every figure comes from the layout and its models.
+
 Release 1.1
 -----------
 
@@ -90,8 +234,8 @@ What stays open
   path of the hash round (``u_hash/u_sha256/e[6]`` to ``e[31]``). A
   smaller leaf buffer for that register's clock, tried on a copy of the
   routed design, gives the margin back (``runs/eco_stage.rst``); it is not
-  in this release. It is in the flow from commit ``3fc1443``, with views
-  built by that flow's ECO stage on run T2's routed design.
+  in this release. It is in the flow from commit ``3fc1443``, and release
+  1.2 carries it (+0.067 ns setup, +0.028 ns hold).
 
 Views
 ~~~~~

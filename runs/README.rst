@@ -474,6 +474,24 @@ committed; later runs name a commit.
      - -
      - -
      - -
+   * - R13 routed
+     - 1bfbca5, ``make signoff`` of 589a3b1 (release 1.2)
+     - detailed route; databases the same as T2's and R12's
+     - -0.254 (8)
+     - -4.38 (8)
+     - -0.106 (8)
+     - -
+     - 0 (6)
+     - -
+   * - R13 final
+     - as R13 routed, ECO stage of 3fc1443
+     - ECO stage, GDS, views (the nine sums of T2L12), full sign-off and ``--release``, SIGNOFF PASS (``runs/signoff_R13.rst``); the same final database as T2L and T2L12
+     - +0.067 (7)
+     - 0 (7)
+     - +0.028 (7)
+     - -
+     - -
+     - -
    * - s3-a
      - 19:55, speed script, 33,865 cells
      - placement (own folder)
@@ -535,10 +553,10 @@ stage and sign-off in ``signoff``. Run e3-j and the trials of the tree's
 buffers are recorded in ``useful_skew``, and run e3-k in
 ``signoff_clean``.
 
-The pictures are from run R12, release 1.1 (the commands of ``make images``
+The pictures are from run R13, release 1.2 (the commands of ``make images``
 on its databases): the placed picture (``dau_placed.png``) after placement,
-which is the placement of runs D, F, H, T2 and R12 (run R12's picture has
-the same pixels as run H's, so the file was kept), the routed picture
+which is the placement of runs D, F, H, T2, R12 and R13 (run R12's picture
+has the same pixels as run H's, so the file was kept), the routed picture
 (``dau_routed.png``) after the ECO stage, and the unit map
 (``dau_units.png``, ``flow/image_units.tcl``) with the cells of the final
 database coloured by unit. The channel nets run along the channels on
@@ -569,3 +587,4 @@ Records
    signoff_T1
    signoff_T2
    signoff_R12
+   signoff_R13

@@ -460,7 +460,12 @@ later.
 
 Release 1.1 (run R12, the clean ``make signoff`` of ``d9dc36f``) built the
 same tree database as run T2, file for file, so the figures of run T2 above
-are release 1.1's.
+are release 1.1's. Release 1.2 (run R13, the clean ``make signoff`` of
+``589a3b1``) built that tree database again. Its ECO stage sizes one leaf
+buffer down (``ct_leaf_193``, ``buf_4`` to ``buf_2``), and the mean
+register insertion on its final database is 2.175, 1.383 and 0.931 ns at
+the slow, typical and fast corners, against 2.175, 1.382 and 0.931 ns for
+release 1.1 (``doc/integration_figures.rst``).
 
 The tree script has a limit that the hash unit's root gate already
 reaches. Its driver feeds the gate groups (at most eight gates each) and

@@ -432,8 +432,10 @@ same final database as trial T2L on four threads, file for file (SHA-1
 ``electrical`` and ``antenna`` checks read the same +0.067 ns and
 +0.028 ns. Its views, stamped with ``3fc1443``, are committed in
 ``views/``, so that a clean ``make signoff`` of that state compares with
-them. That clean run, which would make the next release, has not been
-made.
+them. Run R13, the clean ``make signoff`` of ``589a3b1`` that makes
+release 1.2, built the same final database again (SHA-1 ``c43016ae``) and
+the same nine views, and sign-off read +0.067 ns setup and +0.028 ns hold
+(``runs/signoff_R13.rst``).
 
 Run T2L12's nine views, with their SHA-256 sums (the first five committed in ``views/``):
 

@@ -584,6 +584,121 @@ adder (-0.377 ns into ``e``), the slot selects reach ``a`` at -0.32 ns, and
 the later register cluster leaves the Hash_DRBG state at -0.530 ns. The
 attempt misses and was not merged.
 
+Probe after release 1.1: cell downsizing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lever that needs no RTL change is to downsize cells where setup slack
+allows. ``scripts/probe_recover_power.tcl`` estimates it on a final
+database: it reads sign-off's slow-corner extraction for timing and its
+typical-corner extraction and per-pin activity for the ``hash`` and
+``workload`` windows (the files that sign-off's power check writes),
+reports power at the typical corner, runs ``repair_timing -recover_power
+100 -setup_margin 0.1`` and reports power again with the same activity.
+The resized cells keep their wires, so the figures estimate the change and
+are not a layout. It was run on release 1.1's final database (run R12, two
+threads, 28 December):
+
+.. list-table:: Standard cells, typical corner (mW), same session before and after
+   :header-rows: 1
+
+   * - Window
+     - Before
+     - After downsizing 1,164 cells
+   * - ``hash``
+     - 13.580
+     - 13.542 (logic 3.834 to 3.799)
+   * - ``workload``
+     - 32.852
+     - 32.566 (logic 12.140 to 11.887)
+   * - hashing share
+     - 41.34%
+     - 41.58%
+   * - worst setup, slow corner (ns)
+     - +0.03
+     - +0.02
+
+The probe reads the share 0.43 points above sign-off's 40.91% for the same
+database; every net of the extraction was found, and the difference from
+sign-off's own power computation was not traced, so only the before and
+after figures of one session are compared. Downsizing saves 0.04 mW in the hash window but 0.29 mW at
+full load, where the Montgomery unit's logic switches, so the share rises
+by a quarter of a point. The lever is not taken. A downsizing limited to
+the hash unit would save no more than the 0.04 mW above at this margin, a
+seventh of the 0.26 mW that the share needs.
+
+Trial A2b after release 1.1: A2 with ``position`` gated
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial A2b takes trial A2 and moves the SHA-256 engine's write ``position``
+(16 flops, loaded on ``produce``) onto the word registers' gate, with no
+new gate; the rotation is written as ``(position << 1) | (position >> 15)``.
+The hash unit's root gate then clocks 35 registers directly (release 88,
+A2 51). The unit bench (seeds 1 to 3), the model check, xcheck and
+sign-off's bench (15 of 15), coverage and mutants (the two known
+survivors) pass. The flow ran to the routed, filled database on eight
+threads (a local edit), and the power was measured before the ECO stage as
+for A2 and A3.
+
+.. list-table:: Trial A2b before the ECO stage (standard cells, mW, typical corner)
+   :header-rows: 1
+
+   * - Figure
+     - Run T2 (release 1.1)
+     - Trial A2
+     - Trial A2b
+   * - ``workload``
+     - 33.080
+     - 33.064
+     - 33.237
+   * - ``idle``
+     - 0.915 (2.77%)
+     - 0.941 (2.85%)
+     - 1.030 (3.10%)
+   * - ``hash``
+     - 13.489 (40.78%)
+     - 13.348 (40.37%)
+     - 13.340 (40.14%)
+   * - hash-unit registers clocked a core cycle, hash window
+     - 497.4
+     - 465.1
+     - 459.9
+   * - setup / hold on sign-off's extraction (ns)
+     - -0.254 / -0.106
+     - -0.701 / -0.257
+     - -0.304 / +0.011
+
+The engine's repair buffers came back to release 1.1's level (0.905 mW in
+the hash window against 0.908 mW; A2 1.182 mW), and the gating saved
+0.19 mW in the tree under the hash root gate and 0.22 mW in flip-flops.
+The ungated part of the tree rose by 0.106 mW, 0.056 mW of it in two
+always-on repeaters that the channel script added where the leaf of the
+register and domain units now crosses the SRAM stack, which also explains
+most of the idle rise. The share misses 40%.
+
+The trial has a flaw that keeps it from a release as built:
+``flow/outline.tcl`` sizes the die from the synthesized area at 53%
+utilization, and the smaller engine gave a die of 1,723.68 x 1,149.12 um
+(1,980,717 um2) in place of the frozen 1,729.44 x 1,152.90 um, which
+sign-off's ``goals`` check would fail. The figures above are therefore on
+a die 0.66% smaller than release 1.1's, and the effect of that on power
+was not measured. The ECO stage, sign-off's other checks and
+``scripts/power_ratio.py`` were not run on the trial.
+
+Synthesis-only runs found why A2's engine synthesized 1.4 ns deeper while
+its source was the same. The engine's netlist is the same after the coarse
+passes; before the generic ABC call of the fine step it holds the same
+8,623 gates in another order, and that order follows Yosys's name counter,
+which every structural edit in a module synthesized earlier moves. With the
+release's RTL unchanged, advancing the counter by a dummy module of 300
+gates gave A2's deep round-sum path (6.51 ns through 40 cells), and one of
+49 gates another mapping (7,324 cells). Both mappings meet 7.3 ns before
+wiring, so synthesis has no reason to prefer the shallow one. The shift
+form of the rotation happened to map better than the release (round sum
+arriving at 4.98 ns against 5.24 ns), but any later edit ahead of the
+engine can undo that. An RTL change in the hash unit therefore needs the
+engine's depth checked after synthesis, and a lasting cure is a flow
+change, such as synthesizing the engine on its own, that was not tried.
+
 Where the hashing share stands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -596,5 +711,9 @@ and draws 11.3 of the hash window's 13.6 mW, most of it in the round's
 registers and adders. Trial A2 gives about 0.3 mW where the round's
 synthesis does not move; a next attempt would take A2 with ``position``
 back on a gate, a tree level under the hash root gate for more gates, and
-a check that the round adder synthesizes as before.
+a check that the round adder synthesizes as before. Trial A2b did the
+first and reached 40.14% before the ECO stage, but on a die that the flow
+sized smaller than the frozen outline. Cell downsizing, probed after the
+release, raises the share. Release 1.2 reads 40.90% on its final database
+(run R13), and the row stays in ``signoff/pending`` with that figure.
 

@@ -14,17 +14,17 @@ dau,bench_mul3072_cycles,12405
 dau,bench_verify3072_cycles,235979
 dau,bench_workload_end_ns,1.74678e+06
 dau,bench_workload_start_ns,24134
-dau,cell_area_um2,773265
+dau,cell_area_um2,773276
 dau,core_area_um2,1.87077e+06
 dau,die_area_um2,1.99387e+06
 dau,excepted_endpoints,192
 dau,exceptions,20
-dau,hold_slack_ns,0.027483
+dau,hold_slack_ns,0.027577
 dau,max_delays_ns,67.3
 dau,mul3072_cycles_times_elements,37215
 dau,period_ns,7.3
 dau,power_mw,48.2233
-dau,setup_slack_ns,0.031888
+dau,setup_slack_ns,0.067112
 dau,synth_cells,37889
 dau,timed_endpoints,24945
-dau,wire_length_um,2.98584e+06
+dau,wire_length_um,2.98589e+06

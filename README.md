@@ -10,43 +10,40 @@ and cross-trigger gates per domain, and filters the debug APB bus that
 passes through it. The core clock is 137 MHz (7.30 ns) and the register
 ring runs at 50 MHz, asynchronous to it.
 
-![Cells of the final layout by unit, with the six SRAMs (run H)](runs/dau_units.png)
+![Cells of the final layout by unit, with the six SRAMs (run R13)](runs/dau_units.png)
 
-**Status: signed off (SIGNOFF PASS), release 1.1, with one specification
-target missed.** Release 1.1 builds the `core_clk` tree from the floorplan
+**Status: signed off (SIGNOFF PASS), release 1.2, with one specification
+target missed.** Release 1.2 builds the `core_clk` tree from the floorplan
 (`flow/clock_tree.tcl`: a trunk from the south pin to the band's centre, a
 balanced spine, gates at their loads with drivers, register trees grouped by
-eight; `runs/clock_tree.rst`). Run R12, `make signoff` from a clean checkout
-of commit `d9dc36f` (`runs/signoff_R12.rst`), ended in **SIGNOFF PASS** with
+eight; `runs/clock_tree.rst`), and its ECO stage sizes a leaf clock driver
+down where a register needs less than one skew buffer
+(`runs/eco_stage.rst`). Run R13, `make signoff` from a clean checkout of
+commit `589a3b1` (`runs/signoff_R13.rst`), ended in **SIGNOFF PASS** with
 30 checks passed, in both modes, at every corner, in the frozen outline, and
 `signoff run signoff/dau.toml --release` after it in **SIGNOFF PASS** with
-31 checks passed (release 1.1: built from commit `d9dc36f`, recorded by
-commit `89f8c13`). Hashing power is 40.91% of full
-load against the specification's 40%: the project's own power check fails
-there, so `make signoff` exits with an error, and the miss stands in
-`signoff/pending`. Release notes: `doc/release.rst`.
+31 checks passed (release 1.2: built from commit `589a3b1`, recorded by
+the commit that adds `runs/signoff_R13.rst`, named in `doc/release.rst`).
+Hashing power is 40.90% of full load against the specification's 40%: the
+project's own power check fails there, so `make signoff` exits with an
+error, and the miss stands in `signoff/pending`. Release notes:
+`doc/release.rst`.
 
-Release 1.0 (built from commit `9310043`, recorded by commit `25caf6a`, run
-H) stays buildable from its commit; its figures are in `doc/release.rst`.
-
-**After release 1.1, not signed off.** Commit `3fc1443` lets the ECO stage
-give a register that needs less than one skew buffer its leaf clock driver
-one size down, which gives the setup margin back: +0.067 ns setup and
-+0.028 ns hold at sign-off on a copy of run T2's routed design (trial T2L,
-`runs/eco_stage.rst`). `views/` holds the views that this ECO stage built
-on twelve threads (run T2L12). A clean `make signoff` of this state has not
-been run, so the figures below are release 1.1's.
+Releases 1.0 (built from commit `9310043`, recorded by commit `25caf6a`,
+run H) and 1.1 (built from commit `d9dc36f`, recorded by commit `89f8c13`,
+run R12) stay buildable from their commits; their figures are in
+`doc/release.rst`.
 
 ## Targets and results
 
-Figures are from run R12 (release 1.1, commit `d9dc36f`, clean `make signoff`,
-twelve threads) unless the source says otherwise. Release 1.0's figures
-(run H) are in `doc/release.rst`.
+Figures are from run R13 (release 1.2, commit `589a3b1`, clean `make signoff`,
+twelve threads) unless the source says otherwise. The figures of releases
+1.0 (run H) and 1.1 (run R12) are in `doc/release.rst`.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at the slow corner (func), signed off | 7.30 ns, setup slack >= 0 | +0.032 ns | sign-off `slack` |
-| Hold, every corner and mode | >= 0 | +0.027 ns (fast), +0.075 ns (typical), +0.133 ns (slow) | sign-off `slack` |
+| Core clock at the slow corner (func), signed off | 7.30 ns, setup slack >= 0 | +0.067 ns | sign-off `slack` |
+| Hold, every corner and mode | >= 0 | +0.028 ns (fast), +0.075 ns (typical), +0.132 ns (slow) | sign-off `slack` |
 | 3,072-bit multiply x elements | <= 38,800 | 12,405 x 3 = 37,215 | bench `workload` |
 | Processing elements | 3 to 6 | 3 | bench `workload` |
 | Die outline, frozen | 1,993,000 to 1,994,000 um2 | 1,729.44 x 1,152.90 um, 1,993,871 um2 | sign-off `goals` |
@@ -54,33 +51,34 @@ twelve threads) unless the source says otherwise. Release 1.0's figures
 | DRC (kit deck) | clean | pass (density and the SRAMs' insides are not checked by the deck) | sign-off `drc` |
 | LVS, antennas, IR drop (3% per rail) | pass | pass; IR drop 0.11% VDD, 0.12% VSS | sign-off `lvs`, `antenna`, `ir` |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | sign-off `electrical` |
-| Clock-pin slew at typical, port skew at port registers | <= 150 ps; 0.5 ns of the mean | pass; port registers -0.322 to -0.012 ns of the mean (slow) | sign-off `clocks`, `doc/integration_figures.rst` |
+| Clock-pin slew at typical, port skew at port registers | <= 150 ps; 0.5 ns of the mean | pass; port registers -0.322 to -0.019 ns of the mean (slow) | sign-off `clocks`, `doc/integration_figures.rst` |
 | Lock time, `LOCK` message and ring | <= 3 cycles | 1 core cycle, 2 ring cycles | bench `locks` |
 | Lock time, `test_mode` and core reset | at once | 0 cycles | bench `locks` |
 | APB filter latency | <= 3 added cycles | 3, also from idle | bench `apb`, `idle` |
 | Idle power / full load | <= 14% | 2.81% | `scripts/power_ratio.py` on the final database |
-| Hashing power / full load | <= 40% | **40.91%**, a miss | `scripts/power_ratio.py` on the final database |
+| Hashing power / full load | <= 40% | **40.90%**, a miss | `scripts/power_ratio.py` on the final database |
 | Flops behind clock gates | >= 92% | 99.41% (5,421 of 5,453) | `scripts/flop_gating.sh`, final netlist |
 | No TopMetal2 shape, scan chains shift clean, no X after reset, floorplan | own checks | 0 shapes; 9 chains flushed, no enable rise on exit; 0 unknown outputs; floorplan passes | `scripts/check_topmetal2.py`, `scripts/run_scan_sim.sh`, `scripts/run_xcheck.sh`, `scripts/check_floorplan.tcl` |
 | Bench coverage | 90% lines and branches | pass | sign-off `coverage` |
 | Mutants caught | 85% of the draw, 70% of control | pass (survivors 6 and 13, `doc/testbench.rst`) | sign-off `mutants` |
-| Hand-off views rebuilt | equal to `views/` | pass; all nine views have the sums of `doc/release.rst` | sign-off `rebuilt`, `runs/signoff_R12.rst` |
+| Hand-off views rebuilt | equal to `views/` | pass; all nine views have the sums of `doc/release.rst` | sign-off `rebuilt`, `runs/signoff_R13.rst` |
 | Clock insertion, `core_clk` mean (an aim, not a limit) | about 2.5 ns | 2.18 ns slow, 1.38 ns typical | `doc/integration_figures.rst` |
 
 ## Closed and open
 
-Closed in run R12 (release 1.1): every check of the sign-off command (RTL,
+Closed in run R13 (release 1.2): every check of the sign-off command (RTL,
 bench, coverage and mutants, synthesis against its netlist, placement and
 macros, power grid, IR drop, antennas, routing, DRC, LVS, crossings and
 constraints, setup and hold in both modes at every corner, clocks,
 electrical limits, the frozen outline, the planted faults and the rebuilt
-views), idle power and flop gating. Run R12 built the same databases as
-runs T2 and R11, file for file from placement to the final database, and
-the same nine views.
+views), idle power and flop gating. Setup (+0.067 ns) and hold (+0.028 ns)
+are better than release 1.0's (+0.040 and +0.008 ns). Run R13 built the
+same databases as runs T2 and R12 from placement to the routed design, the
+same final database as run T2L12, and the same nine views.
 
 Open:
 
-- hashing power, 40.91% against 40% (`signoff/pending`; release 1.0:
+- hashing power, 40.90% against 40% (`signoff/pending`; release 1.0:
   43.29%). The hash unit's round registers, their logic and the trees under
   their gates draw about 11.3 of the hash window's 13.6 mW, and the hash
   unit is idle in the full-load window, so only a cut in the hash unit
@@ -89,15 +87,15 @@ Open:
   trials measured before the ECO stage against release 1.1's 40.78% at the
   same point, the hash unit's control registers on leaf gates (A2, 40.37%)
   and working variables that stay in place (A3, 41.95%). Neither trial is
-  merged;
-- setup margin: +0.032 ns in release 1.1 against release 1.0's +0.040 ns,
-  on one path of the hash round (`u_hash/u_sha256/e[6]` to `e[31]`); hold is
-  +0.027 ns against +0.008 ns. Trial T2L, the ECO stage with the leaf clock
-  driver of `e[31]` one size down, read +0.067 ns and +0.028 ns at sign-off
-  on a copy of run T2's routed design (`runs/eco_stage.rst`); it changes the
-  flow and its views, so it is not in release 1.1. It is in the flow from
-  `3fc1443` with its views committed; the clean `make signoff` and
-  `--release` of that state remain to be run.
+  merged. After release 1.1, trial A2b (A2 with the engine's write
+  position gated too) read 40.14% before the ECO stage, on a die that the
+  flow sized below the frozen outline, and a probe of cell downsizing
+  raised the share, since it saves more at full load than in the hash
+  window;
+- the flow derives the outline from the synthesized area
+  (`flow/outline.tcl`), so an RTL change that moves the area moves the die,
+  and only sign-off's `goals` check holds it to the frozen outline
+  (`runs/power.rst`, trial A2b).
 
 Mutants 6 and 13 survive and cannot be seen at the ports
 (`doc/testbench.rst`).
@@ -134,15 +132,18 @@ Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make views` | GDS, abstract LEF, final netlist, Liberty at the slow and fast corners, SPEF and SDC in `build/views/`, with the abstract and Liberty checks |
 | `make images`, `make integration DAU_RUN=...` | the layout pictures in `runs/`, and the integration figures in `doc/integration_figures.rst` |
 
-Two scripts serve the records without a make target:
+Three scripts serve the records without a make target:
 `scripts/tree_power.tcl` estimates power by group at the tree stage with the
-activity of an earlier power run (`runs/power.rst`), and
+activity of an earlier power run (`runs/power.rst`),
+`scripts/probe_recover_power.tcl` estimates what cell downsizing would save
+in the power windows of a final database (`runs/power.rst`), and
 `scripts/eco_report.tcl` counts the ECO stage's entry endpoints and the cells
 that it changed (`runs/eco_stage.rst`); each names its inputs in its header.
 
 The flow runs on twelve threads. `doc/` holds the specification, interface,
 integration notes, views, power figures, testbench, design review and release notes;
 `runs/` holds the run table (`runs/README.rst`), the run records and the
-pictures; `views/` holds the committed hand-off views, built by run T2L12
-from the sources of commit `3fc1443` (release 1.1's are those of its build commit `d9dc36f`, release 1.0's those of `9310043`),
-which sign-off compares with each rebuild.
+pictures; `views/` holds the committed hand-off views of release 1.2, built
+from the sources of commit `3fc1443` (runs T2L12 and R13 built the same
+files; release 1.1's are those of its build commit `d9dc36f`, release 1.0's
+those of `9310043`), which sign-off compares with each rebuild.
