@@ -9,7 +9,7 @@ Release 1.2
 -----------
 
 Release 1.2 of ``dau_top`` is built from commit ``589a3b1`` and recorded by
-the commit that adds ``runs/signoff_R13.rst``. It has the RTL (frozen at ``1bfbca5``), outline,
+commit ``a0f51f0``. It has the RTL (frozen at ``1bfbca5``), outline,
 macros, modes, limits, testbench and designed clock tree of release 1.1.
 What changed is the ECO stage: a register that needs less than one skew
 buffer has its leaf clock driver sized one step down, where the other

@@ -23,7 +23,7 @@ commit `589a3b1` (`runs/signoff_R13.rst`), ended in **SIGNOFF PASS** with
 30 checks passed, in both modes, at every corner, in the frozen outline, and
 `signoff run signoff/dau.toml --release` after it in **SIGNOFF PASS** with
 31 checks passed (release 1.2: built from commit `589a3b1`, recorded by
-the commit that adds `runs/signoff_R13.rst`, named in `doc/release.rst`).
+commit `a0f51f0`).
 Hashing power is 40.90% of full load against the specification's 40%: the
 project's own power check fails there, so `make signoff` exits with an
 error, and the miss stands in `signoff/pending`. Release notes:
