@@ -114,3 +114,5 @@ CI
 release build commit, passed on 28 December (exit 0, 00:40 to 00:53),
 before this run. The commits after ``589a3b1`` change records, documents,
 pictures, ``runs/signoff.csv`` and a probe script that no target runs.
+``.ci/run`` with an empty ``HOME`` in a fresh clone of ``d570ccc``, the
+commit that names the release, passed too (exit 0, 04:56 to 05:15).
