@@ -150,9 +150,15 @@ module dau_sha256 (
   logic b_select;
   logic c_select;
 
-  assign msg_ready = (state == ROUND) && (produced[6:4] == 3'd0);
+  // One round every two core cycles. A word is produced only in a cycle
+  // after one that produced none (word_full is the last cycle's produce), so
+  // the word, schedule, sum, e-half and a-half gates each open at most every
+  // other cycle while rounds run, and the round's registers and logic switch
+  // at half the core rate. Each round is still a one-cycle path: the sum
+  // formed with word_full is consumed in the next cycle.
+  assign msg_ready = (state == ROUND) && (produced[6:4] == 3'd0) && !word_full;
   assign take_message = msg_ready && msg_valid;
-  assign take_schedule = (state == ROUND) && (produced[6:4] != 3'd0) && !produced[6];
+  assign take_schedule = (state == ROUND) && (produced[6:4] != 3'd0) && !produced[6] && !word_full;
   assign produce = take_message || take_schedule;
   assign shift_in = loading || finishing;
 
