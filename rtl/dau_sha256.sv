@@ -150,15 +150,18 @@ module dau_sha256 (
   logic b_select;
   logic c_select;
 
-  // One round every two core cycles. A word is produced only in a cycle
-  // after one that produced none (word_full is the last cycle's produce), so
-  // the word, schedule, sum, e-half and a-half gates each open at most every
-  // other cycle while rounds run, and the round's registers and logic switch
-  // at half the core rate. Each round is still a one-cycle path: the sum
-  // formed with word_full is consumed in the next cycle.
-  assign msg_ready = (state == ROUND) && (produced[6:4] == 3'd0) && !word_full;
+  // Two rounds every three core cycles. After two words in a row the next
+  // cycle produces none (pause), so the word, schedule, sum, e-half and
+  // a-half gates open in at most two of any three cycles while rounds run,
+  // and the round's registers and logic switch at two thirds of the core
+  // rate. A slower pace would take GET_CHALLENGE past 1,500 cycles. Each
+  // round is still a one-cycle path: the sum formed with word_full is
+  // consumed in the next cycle.
+  logic pause;
+
+  assign msg_ready = (state == ROUND) && (produced[6:4] == 3'd0) && !pause;
   assign take_message = msg_ready && msg_valid;
-  assign take_schedule = (state == ROUND) && (produced[6:4] != 3'd0) && !produced[6] && !word_full;
+  assign take_schedule = (state == ROUND) && (produced[6:4] != 3'd0) && !produced[6] && !pause;
   assign produce = take_message || take_schedule;
   assign shift_in = loading || finishing;
 
@@ -470,6 +473,7 @@ module dau_sha256 (
       produced <= 7'd0;
       round <= 6'd0;
       word_full <= 1'b0;
+      pause <= 1'b0;
       first_sum <= 1'b0;
       lagging <= 1'b0;
       last_block <= 1'b0;
@@ -488,6 +492,7 @@ module dau_sha256 (
       produced <= produced_next;
       round <= round_next;
       word_full <= produce;
+      pause <= produce && word_full;
       first_sum <= first_sum_next;
       lagging <= lagging_next;
       last_block <= last_block_next;
