@@ -80,11 +80,16 @@ $(RESULTS)/1_synth.odb: $(DAU_RTL) $(SDC) $(SETTINGS)/synth.txt flow/cell_report
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(PYTHON) flow/cell_report.py $(RESULTS)/1_2_yosys.v | tee $(REPORTS)/cells_by_unit.txt
 
-# Outline from the synthesized netlist
+# Frozen outline, checked against the synthesized area
+PLACE_DENSITY := $(shell sed -n 's/^export PLACE_DENSITY = //p' flow/config.mk)
+MACRO_HALO := $(shell sed -n 's/^export DAU_MACRO_HALO = //p' flow/config.mk)
+
 outline: $(WORK)/outline.mk
 
 $(WORK)/outline.mk: $(RESULTS)/1_synth.odb flow/outline.tcl
-	DAU_RESULTS=$(RESULTS) DAU_OUTLINE=$@ $(OPENROAD) -no_init -exit flow/outline.tcl 2>&1 | tee $(LOGS)/outline.log
+	@mkdir -p $(LOGS)
+	DAU_RESULTS=$(RESULTS) DAU_OUTLINE=$@ PLACE_DENSITY=$(PLACE_DENSITY) DAU_MACRO_HALO=$(MACRO_HALO) \
+		$(OPENROAD) -no_init -exit flow/outline.tcl 2>&1 | tee $(LOGS)/outline.log
 
 # Floorplan, macros, scan flops and power grid
 FLOORPLAN_HOOKS := flow/scan_replace.tcl flow/floorplan.tcl flow/channels.tcl flow/stack_nets.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
@@ -131,7 +136,6 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(SETTINGS)/final.txt
 
 # Incremental repair of the routed design, written as its own flow variant
 FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
-MACRO_HALO := $(shell sed -n 's/^export DAU_MACRO_HALO = //p' flow/config.mk)
 ROUTING_LAYERS := MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/config.mk) \
 	MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/config.mk)
 ECO := $(WORK)/results/ihp-sg13g2/dau/eco

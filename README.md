@@ -91,11 +91,7 @@ Open:
   position gated too) read 40.14% before the ECO stage, on a die that the
   flow sized below the frozen outline, and a probe of cell downsizing
   raised the share, since it saves more at full load than in the hash
-  window;
-- the flow derives the outline from the synthesized area
-  (`flow/outline.tcl`), so an RTL change that moves the area moves the die,
-  and only sign-off's `goals` check holds it to the frozen outline
-  (`runs/power.rst`, trial A2b).
+  window.
 
 Mutants 6 and 13 survive and cannot be seen at the ports
 (`doc/testbench.rst`).
@@ -105,8 +101,16 @@ Mutants 6 and 13 survive and cannot be seen at the ports
 The RTL is frozen at commit `1bfbca5` (files in `rtl/`, listed in
 `design.json`). The outline did not move: die 1,729.44 x 1,152.90 um
 (1,993,871 um2, 1.5001:1), core 1,689.12 x 1,107.54 um, 53.11% utilization
-at synthesis of run e3-k. Changes since the first freeze (`b8501bf`), each
-with the report that gave its reason:
+at synthesis of run e3-k. The flow now holds this outline fixed
+(`flow/outline.tcl`) and reports the utilization that synthesis gives
+inside it, so an RTL change no longer moves the die. For the synthesized
+netlist of run R13 (release 1.2) it reports 52.84% utilization, and its
+standard cells take 44.31% of the core less the SRAMs and their halos,
+against a placement density of 60% at which the build stops
+(`runs/outline.rst`).
+
+Changes since the first freeze (`b8501bf`), each with the report that gave
+its reason:
 
 | Commit | Files | Change | Reason |
 |---|---|---|---|
