@@ -8,7 +8,8 @@
 #     taps lie at equal wire distance from the centre (a one-dimensional H-tree);
 #   - every gate placed at the centroid of its own loads, with a placed driver beside
 #     its output; a gate that clocks further gates feeds them in compact groups of at
-#     most eight, each from a buffer at the group's centroid;
+#     most eight, each from a buffer at the group's centroid, and where those buffers
+#     and the register cluster exceed eight, the buffers are grouped once more;
 #   - the units' root gates (those that clock further gates) from the trunk's end, the
 #     SRAM gate from the nearer arm of the spine, the other gates on core_clk from the
 #     nearest spine tap, and the registers that core_clk clocks directly from one
@@ -219,10 +220,32 @@ proc dau_ct::gate {gate} {
     dau_ct::keep $driver $gate
     set net [[$driver findITerm X] getNet]
     set k [expr {int(ceil([llength $inner] / 8.0))}]
+    set buffers {}
     foreach group [dau_ct::groups $inner $k] {
         lassign [dau_ct::centroid $group] gx gy
         set master [dau_ct::size $group $gx $gy sg13g2_buf_8 sg13g2_buf_16 300]
-        dau_ct::drive $net $group [dau_ct::name ct_grp] $master $gx $gy
+        lappend buffers [dau_ct::drive $net $group [dau_ct::name ct_grp] $master $gx $gy]
+    }
+
+    # Feed the group buffers through a second level where they and the register cluster
+    # would overload the driver. The cluster stays on the driver, so the gate's own
+    # registers are no deeper than under a gate with fewer groups.
+    set room [expr {[llength $leaves] ? 7 : 8}]
+    if {$k > $room} {
+        set inputs [lmap buffer $buffers {$buffer findITerm A}]
+        set upper [expr {int(ceil($k / 8.0))}]
+        set groups [dau_ct::groups $inputs $upper]
+        while {[lindex [lsort -integer -decreasing [lmap g $groups {llength $g}]] 0] > 8} {
+            incr upper
+            set groups [dau_ct::groups $inputs $upper]
+        }
+        foreach group $groups {
+            lassign [dau_ct::centroid $group] gx gy
+            set master [dau_ct::size $group $gx $gy sg13g2_buf_8 sg13g2_buf_16 300]
+            dau_ct::drive $net $group [dau_ct::name ct_grp] $master $gx $gy
+        }
+        puts [format "clock_tree: %s, %d group buffers behind %d upper group buffers" \
+            [$gate getName] $k [llength $groups]]
     }
     if {[llength $leaves]} {
         lassign [dau_ct::centroid $leaves] rx ry

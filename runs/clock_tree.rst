@@ -477,3 +477,57 @@ a group buffer, which made the unit's root-clock registers one buffer
 later and cost 0.5 ns of setup on the Hash_DRBG state. A change that adds
 gates under one root must give the tree another level of group buffers
 there, and the flow of release 1.1 does not.
+
+Second level of group buffers
+-----------------------------
+
+The tree script now groups the group buffers once more where they and the
+register cluster would give a root gate's driver more than eight loads.
+The cluster stays on the driver, so the root's own registers keep their
+depth, and the leaf gates under that root are one buffer later. A root
+with at most seven groups (or eight and no registers) is built as before.
+
+Release 1.2's placed database (run R13's ``3_place.odb``) through
+``do-cts`` on four threads with the new script gave a ``4_cts.odb`` with
+the SHA-1 of run R13's (``201f1bdb7e3325620487fb4b18843dd882ff778b``), and
+the same ``clock_tree:`` lines in the log. The unchanged script on four
+threads gave the same checksum.
+
+``tests/cases/clock_tree/crowded_root.tcl`` moves the multiplier root's 33
+leaf gates under the hash root on that placement, which then clocks 88
+gates in 11 groups and 88 registers. The script before the change stopped
+on it:
+
+.. code-block:: text
+
+   clock_tree: u_clkrst/u_hash_icg/u_cell at (532, 580), 88 gates in 11 groups, 88 registers
+   Error: cts.tcl, 6 clock_tree: ct_drv_93 drives 12 loads, over the fanout limit of 8
+
+The new script completed the stage:
+
+.. code-block:: text
+
+   clock_tree: u_clkrst/u_hash_icg/u_cell, 11 group buffers behind 2 upper group buffers
+   clock_tree: u_clkrst/u_hash_icg/u_cell at (532, 580), 88 gates in 11 groups, 88 registers
+   clock_tree: core_clk, 868 buffers placed, register trees 0 1 2 buffers deep
+
+.. list-table:: Hash root after the tree script (before the tree builder)
+   :header-rows: 1
+
+   * - Placement
+     - Driver loads
+     - Path to a root register
+     - Largest fanout of a tree buffer
+   * - run R13
+     - 7 group buffers, 1 cluster
+     - ``ct_drv_60``, ``ct_reg_68``, two leaf buffers
+     - 8
+   * - crowded root
+     - 2 upper group buffers, 1 cluster
+     - ``ct_drv_93``, ``ct_reg_107``, two leaf buffers
+     - 8
+
+On the crowded placement, ``flow/useful_skew.tcl`` later put ``buf_2``
+stages in front of the hash root's cluster in ``4_cts.odb``, since the
+edit changes the insertion that it aims at. Routing and timing of the
+crowded placement were not run, as it is not a functional netlist.
