@@ -109,6 +109,37 @@ module dau_hash_tb;
     end
   end
 
+  // Round gates at half rate
+  localparam logic [2:0] ENGINE_ROUND = 3'd2;
+
+  logic [3:0] round_enables;
+  logic [3:0] round_enables_last = 4'd0;
+  logic       rounds_running;
+  logic       rounds_running_last = 1'b0;
+  longint     round_cycles = 0;
+  longint     round_openings = 0;
+
+  assign round_enables = {dut.u_sha256.produce, dut.u_sha256.word_full, dut.u_sha256.consume, dut.u_sha256.advance};
+  assign rounds_running = (dut.u_sha256.state == ENGINE_ROUND);
+
+  // Stop at the first gate that opens twice in a row. Only cycles with the
+  // engine in ROUND on both edges count, because the a half also advances in
+  // the drain cycle after round 63 and the chain shifts on every cycle of
+  // loading and finishing.
+  always @(posedge unit_clk) begin
+    if (rst_n && rounds_running) begin
+      round_cycles++;
+      round_openings += $countones(round_enables);
+      if (rounds_running_last && ((round_enables & round_enables_last) != 4'd0)) begin
+        $display("BENCH FAIL round gate open on two consecutive cycles at cycle %0d (produce, word_full, consume, advance: %b then %b)",
+                 cycle, round_enables_last, round_enables);
+        $finish;
+      end
+    end
+    round_enables_last <= round_enables;
+    rounds_running_last <= rst_n && rounds_running;
+  end
+
   // Report the end of instantiation
   always @(posedge drbg_ready) begin
     $display("drbg_ready at cycle %0d, %0d TRNG words taken", cycle, trng_index);
@@ -304,6 +335,13 @@ module dau_hash_tb;
     if (trng_index != TRNG_WORDS) begin
       failures++;
       $display("FAIL %0d TRNG words taken, expected %0d", trng_index, TRNG_WORDS);
+    end
+
+    checks++;
+    $display("round gates: %0d round cycles, %0d gate openings, none on consecutive cycles", round_cycles, round_openings);
+    if (round_cycles == 0) begin
+      failures++;
+      $display("FAIL round gates never seen in ROUND");
     end
 
     $display("%0d checks, %0d failures, %0d cycles", checks, failures, cycle);
