@@ -199,6 +199,77 @@ and 5.7 digits a cycle from each operand stream, which is 1.25 and 1.5
 words a cycle at full rate. Each macro delivers one 64-bit word (4 digits) a
 cycle.
 
+Hashing
+~~~~~~~
+
+The SHA-256 engine produces a message or schedule word only in a cycle after
+one that produced none. Its round gates (word registers, schedule slots,
+round sum, e half and a half) therefore open at most every other cycle while
+rounds run, and the engine switches at half the core rate to keep the hash
+window's power down. Each round is still a one-cycle path, so no timing
+exception is needed. The change adds latency and alters no port value. The
+hash unit bench asserts the alternation in every round cycle.
+
+Run HR0 is the RTL of commit ``9f4c3d0``, which ran one round a cycle, and
+run HR1 that of commit ``ec8ef9f``. Cycle counts come from the hash unit
+bench (``tests/unit/hash/run.sh``, seeds 1 to 3) and windows from the
+testbench's FIGURE lines (``signoff run signoff/dau.toml --only design,bench``
+for HR0, and with lock, coverage and mutants added for HR1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Run HR0
+     - Run HR1
+     - Change
+   * - core cycles for each added 512-bit block
+     - 75
+     - 138
+     - +84%
+   * - one-block hash, command to done
+     - 88
+     - 151
+     - +63 cycles
+   * - ``GET_CHALLENGE`` hash (reseed and generate)
+     - 963 to 968
+     - 1,657 to 1,660
+     - +72%
+   * - 3,072-bit key blob (194 words)
+     - 1,062 to 1,088
+     - 1,873 to 1,926
+     - +76%
+   * - ``verify3072_cycles``
+     - 235,979
+     - 236,042
+     - +63 cycles
+   * - hash share of a 3,072-bit verification
+     - 0.037%
+     - 0.064%
+     -
+   * - ``workload`` window
+     - 1,722,641 ns
+     - 1,723,100 ns
+     - +0.03%
+   * - ``idle`` window
+     - 50,006 ns
+     - 50,006 ns
+     - none
+   * - ``hash`` window (16 challenge and key pairs)
+     - 272,611 ns
+     - 428,073 ns
+     - +57%
+
+The hash of a verification is its one-block challenge, so a verification
+grows by exactly the 63 cycles of that block. A session at 3,072 bits grows
+by about 1,400 cycles (1,331 for the challenge and key pair in the ``hash``
+window, and 63 for the signature), which is 0.6% of its length. Note that the hash window is now 57% longer for the same work, so
+the hashing power must be measured again over the new window. The
+testbench's ``errors`` run fails on run HR1, because it expects a
+``GET_CHALLENGE`` response within 1,500 core cycles
+(``runs/hash_half_rate.rst``).
+
 Memories
 --------
 
@@ -458,7 +529,7 @@ each figure over a window of its own run, at 137 MHz:
      - ``test=workload``
      - from the mailbox taking a 3,072-bit SIGNATURE request to its
        response: 19 multiplies of 12,405 cycles each, 235,695 of the
-       window's 235,979 cycles
+       window's 236,042 cycles (run HR1)
    * - ``idle``
      - ``test=idle``
      - 6,850 cycles locked after instantiation, with no port traffic

@@ -275,6 +275,44 @@ act on what those chains shift. Whether every clock gate passes the clock
 while ``test_mode`` and ``scan_en`` are high is not seen at the ports, and
 the bench binds nothing inside ``dut``, so only that simulation checks it.
 
+Hash unit bench
+---------------
+
+The hash unit bench (``tests/unit/hash``) drives ``dau_hash`` alone with the
+vectors that ``gen_vectors.py`` writes, and prints the core cycles of every
+command. You run it from the project root with a seed:
+
+.. code-block:: sh
+
+   SEED=1 tests/unit/hash/run.sh
+
+Besides the digests and nonces, it checks that the SHA-256 engine runs its
+rounds at half the core rate. In every cycle in which the engine is in its
+``ROUND`` state, and was in the cycle before, none of its round enables may
+be high in both cycles. These are ``produce`` (the word registers),
+``word_full`` (the schedule slots and the round sum), ``consume`` (the e
+half) and ``advance`` (the a half). The first violation prints ``BENCH FAIL``
+and stops the run. The drain cycle after round 63, where the a half advances
+once more, and the loading and finishing cycles, where the chain shifts on
+every edge, are not rounds and are not checked. The bench fails if it never
+sees the engine in ``ROUND``.
+
+No port of ``dau_hash`` or ``dau_top`` shows the alternation, because it only
+adds latency, so this is the only check that would catch its loss. It was
+seen to fail on an engine without it. In a scratch copy of the RTL,
+``&& !word_full`` was removed from the ``msg_ready`` and ``take_schedule``
+assignments of ``dau_sha256``, and ``SEED=1 tests/unit/hash/run.sh`` then
+stopped with:
+
+.. code-block:: text
+
+   BENCH FAIL round gate open on two consecutive cycles at cycle 434 (produce, word_full, consume, advance: 1000 then 1100)
+
+The same copy passed the bench as it was before this check (45 checks,
+``BENCH PASS``), with the one-block command back at 88 cycles. On the RTL
+with the alternation, seeds 1 to 3 pass with 46 checks, and each sees about
+16,000 round cycles and 31,110 gate openings.
+
 Surviving mutants
 -----------------
 
@@ -405,3 +443,13 @@ access, and slot 6 differed only in ``testmode``. The read positions of
 ``dau_hash`` now have a clock gate of their own and load only on a take, at
 the end of a hash, and in the start and write-back phases, so edit 27 no
 longer applies as written.
+
+On the RTL of ``ec8ef9f``, where the SHA-256 engine runs one round every two
+cycles, the ``mutants`` and ``coverage`` checks did not run. The ``errors``
+run fails there with no mutant on, because its ``GET_CHALLENGE`` is still
+hashing when the bench looks for the response 1,500 core cycles after the
+request (run HR1 in ``runs/hash_half_rate.rst``). No survivors are known for
+that RTL. A mutant that removes the alternation would not be caught by this
+bench, since it only shortens latencies, and the ``mutants`` check counts
+only benches of ``dau_top``. The round gate check of the hash unit bench
+catches it, as shown above.
