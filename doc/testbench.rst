@@ -286,32 +286,33 @@ command. You run it from the project root with a seed:
 
    SEED=1 tests/unit/hash/run.sh
 
-Besides the digests and nonces, it checks that the SHA-256 engine runs its
-rounds at half the core rate. In every cycle in which the engine is in its
-``ROUND`` state, and was in the cycle before, none of its round enables may
-be high in both cycles. These are ``produce`` (the word registers),
-``word_full`` (the schedule slots and the round sum), ``consume`` (the e
-half) and ``advance`` (the a half). The first violation prints ``BENCH FAIL``
-and stops the run. The drain cycle after round 63, where the a half advances
-once more, and the loading and finishing cycles, where the chain shifts on
-every edge, are not rounds and are not checked. The bench fails if it never
-sees the engine in ``ROUND``.
+Besides the digests and nonces, it checks the pace of the SHA-256 engine,
+which runs two rounds every three core cycles. The round enables are
+``produce`` (the word registers), ``word_full`` (the schedule slots and the
+round sum), ``consume`` (the e half) and ``advance`` (the a half). While the
+engine is in its ``ROUND`` state, none of them may be high on three
+consecutive cycles, so each is high in at most two of any three. A cycle is
+checked when the engine was in ``ROUND`` in it and in the two cycles before.
+The first violation prints ``BENCH FAIL`` and stops the run. The drain cycle
+after round 63, where the a half advances once more, and the loading and
+finishing cycles, where the chain shifts on every edge, are not rounds and
+are not checked. The bench fails if it never checks a cycle, and at the end
+it prints the count of round cycles and of checked cycles.
 
-No port of ``dau_hash`` or ``dau_top`` shows the alternation, because it only
-adds latency, so this is the only check that would catch its loss. It was
-seen to fail on an engine without it. In a scratch copy of the RTL,
-``&& !word_full`` was removed from the ``msg_ready`` and ``take_schedule``
+No port of ``dau_hash`` or ``dau_top`` shows the pace, because it only adds
+latency, so this is the only check that would catch its loss. It was seen to
+fail on an engine without the pause. In a scratch copy of the RTL,
+``&& !pause`` was removed from the ``msg_ready`` and ``take_schedule``
 assignments of ``dau_sha256``, and ``SEED=1 tests/unit/hash/run.sh`` then
 stopped with:
 
 .. code-block:: text
 
-   BENCH FAIL round gate open on two consecutive cycles at cycle 434 (produce, word_full, consume, advance: 1000 then 1100)
+   BENCH FAIL round gate open on three consecutive cycles at cycle 435 (produce, word_full, consume, advance: 1000, 1100, 1110)
 
-The same copy passed the bench as it was before this check (45 checks,
-``BENCH PASS``), with the one-block command back at 88 cycles. On the RTL
-with the alternation, seeds 1 to 3 pass with 46 checks, and each sees about
-16,000 round cycles and 31,110 gate openings.
+On the RTL of commit ``dbe5f04``, seeds 1 to 3 pass with 46 checks. Each
+run sees about 12,060 round cycles, of which about 11,815 are checked, and
+31,110 gate openings (run HR2).
 
 Surviving mutants
 -----------------
@@ -444,12 +445,12 @@ access, and slot 6 differed only in ``testmode``. The read positions of
 the end of a hash, and in the start and write-back phases, so edit 27 no
 longer applies as written.
 
-On the RTL of ``ec8ef9f``, where the SHA-256 engine runs one round every two
-cycles, the ``mutants`` and ``coverage`` checks did not run. The ``errors``
-run fails there with no mutant on, because its ``GET_CHALLENGE`` is still
-hashing when the bench looks for the response 1,500 core cycles after the
-request (run HR1 in ``runs/hash_half_rate.rst``). No survivors are known for
-that RTL. A mutant that removes the alternation would not be caught by this
-bench, since it only shortens latencies, and the ``mutants`` check counts
-only benches of ``dau_top``. The round gate check of the hash unit bench
-catches it, as shown above.
+On the RTL of commit ``dbe5f04``, where the SHA-256 engine runs two rounds
+every three cycles, the ``mutants`` check of ``signoff run signoff/dau.toml
+--only lock,design,bench,coverage,mutants`` passed (2 of 2 items, run HR2).
+The bench caught 28 of the 30 mutants over all modules (2 more were proved
+equivalent) and all 20 in control logic, and the survivors are the same two,
+6 and 13, with no new one. The bench cannot
+catch a mutant that removes the pause, because it only shortens latencies,
+and the ``mutants`` check counts only benches of ``dau_top``. The round gate
+check of the hash unit bench catches it, as shown above.

@@ -109,34 +109,42 @@ module dau_hash_tb;
     end
   end
 
-  // Round gates at half rate
+  // Round gates at two thirds of the rate
   localparam logic [2:0] ENGINE_ROUND = 3'd2;
 
   logic [3:0] round_enables;
   logic [3:0] round_enables_last = 4'd0;
+  logic [3:0] round_enables_before = 4'd0;
   logic       rounds_running;
   logic       rounds_running_last = 1'b0;
+  logic       rounds_running_before = 1'b0;
   longint     round_cycles = 0;
+  longint     checked_cycles = 0;
   longint     round_openings = 0;
 
   assign round_enables = {dut.u_sha256.produce, dut.u_sha256.word_full, dut.u_sha256.consume, dut.u_sha256.advance};
   assign rounds_running = (dut.u_sha256.state == ENGINE_ROUND);
 
-  // Stop at the first gate that opens twice in a row. Only cycles with the
-  // engine in ROUND on both edges count, because the a half also advances in
-  // the drain cycle after round 63 and the chain shifts on every cycle of
-  // loading and finishing.
+  // Stop at the first gate that opens on three cycles in a row. Only cycles
+  // with the engine in ROUND on all three edges count, because the a half
+  // also advances in the drain cycle after round 63 and the chain shifts on
+  // every cycle of loading and finishing.
   always @(posedge unit_clk) begin
     if (rst_n && rounds_running) begin
       round_cycles++;
       round_openings += $countones(round_enables);
-      if (rounds_running_last && ((round_enables & round_enables_last) != 4'd0)) begin
-        $display("BENCH FAIL round gate open on two consecutive cycles at cycle %0d (produce, word_full, consume, advance: %b then %b)",
-                 cycle, round_enables_last, round_enables);
-        $finish;
+      if (rounds_running_last && rounds_running_before) begin
+        checked_cycles++;
+        if ((round_enables & round_enables_last & round_enables_before) != 4'd0) begin
+          $display("BENCH FAIL round gate open on three consecutive cycles at cycle %0d (produce, word_full, consume, advance: %b, %b, %b)",
+                   cycle, round_enables_before, round_enables_last, round_enables);
+          $finish;
+        end
       end
     end
+    round_enables_before <= round_enables_last;
     round_enables_last <= round_enables;
+    rounds_running_before <= rounds_running_last;
     rounds_running_last <= rst_n && rounds_running;
   end
 
@@ -338,8 +346,9 @@ module dau_hash_tb;
     end
 
     checks++;
-    $display("round gates: %0d round cycles, %0d gate openings, none on consecutive cycles", round_cycles, round_openings);
-    if (round_cycles == 0) begin
+    $display("round gates: %0d round cycles, %0d checked with the two before, %0d gate openings, none on three consecutive cycles",
+             round_cycles, checked_cycles, round_openings);
+    if (round_cycles == 0 || checked_cycles == 0) begin
       failures++;
       $display("FAIL round gates never seen in ROUND");
     end
