@@ -293,11 +293,11 @@ Nothing times out. ``GET_CHALLENGE`` waits for the instantiation to finish.
 Command latency
 ---------------
 
-The hash unit runs SHA-256 at one round every two core cycles, so a 512-bit
-block takes 138 core cycles. The table gives measured latencies at the RTL
-before and after that change. The RTL of commit ``9f4c3d0`` ran one round a
-cycle (run HR0), and that of commit ``ec8ef9f`` runs one round every two
-cycles (run HR1). The unit figures come from the hash unit bench
+The hash unit runs SHA-256 at two rounds every three core cycles, so each
+added 512-bit block of a hash takes 106 core cycles. The table gives measured
+latencies at this RTL and at the RTL before the pace was lowered. Run HR0 is
+the RTL of commit ``9f4c3d0``, which ran one round a cycle, and run HR2 that
+of commit ``dbe5f04``. The unit figures come from the hash unit bench
 (``SEED=1``, ``2`` and ``3`` of ``tests/unit/hash/run.sh``), from the command
 to the done pulse, and the range covers the three seeds. The other figures
 come from the testbench runs named in the last column.
@@ -308,39 +308,39 @@ come from the testbench runs named in the last column.
 
    * - Latency (core cycles)
      - Run HR0
-     - Run HR1
+     - Run HR2
      - Source
    * - each added 512-bit block of a hash
      - 75
-     - 138
-     - hash unit bench, blobs of 2 and 3 blocks
+     - 106
+     - hash unit bench, blobs of 1, 2 and 3 blocks
    * - one-block hash (the challenge M of a ``SIGNATURE``)
      - 88
-     - 151
+     - 119
      - hash unit bench, ``CHALLENGE 1`` and ``2``
    * - ``GET_CHALLENGE`` reseed and generate, ``trng_valid`` high in a
        random 3 of 4 cycles
      - 963 to 968
-     - 1,657 to 1,660
+     - 1,305 to 1,311
      - hash unit bench, ``NONCE 2`` to ``5``
    * - 3,072-bit key blob of 194 words, a word offered in a random 2 of 3
        cycles
      - 1,062 to 1,088
-     - 1,873 to 1,926
+     - 1,459 to 1,494
      - hash unit bench, ``BLOB 1 x194g``
    * - ``GET_CHALLENGE`` and 3,072-bit ``LOAD_KEY`` pair, mean of 16
      - 2,334
-     - 3,665
+     - 2,994
      - ``test=hash``, the hash window over 16
    * - 3,072-bit ``SIGNATURE``, last word to response
      - 235,979
-     - 236,042
+     - 236,010
      - ``test=workload``, ``verify3072_cycles``
 
 Note that the first ``GET_CHALLENGE`` after a core reset also waits for the
 Hash_DRBG to be instantiated. The hash of a verification is only its
-one-block challenge, which is 88 of its 235,979 cycles in run HR0 and 151 of
-236,042 in run HR1.
+one-block challenge, which is 88 of its 235,979 cycles in run HR0 and 119 of
+236,010 in run HR2.
 
 Permissions and enables
 -----------------------

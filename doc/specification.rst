@@ -202,19 +202,27 @@ cycle.
 Hashing
 ~~~~~~~
 
-The SHA-256 engine produces a message or schedule word only in a cycle after
-one that produced none. Its round gates (word registers, schedule slots,
-round sum, e half and a half) therefore open at most every other cycle while
-rounds run, and the engine switches at half the core rate to keep the hash
+The SHA-256 engine runs two rounds every three core cycles. After two cycles
+in a row that produce a message or schedule word, it pauses for one cycle.
+Its round gates (word registers, schedule slots, round sum, e half and a
+half) therefore open in at most two of any three cycles while rounds run,
+and the engine switches at two thirds of the core rate to keep the hash
 window's power down. Each round is still a one-cycle path, so no timing
-exception is needed. The change adds latency and alters no port value. The
-hash unit bench asserts the alternation in every round cycle.
+exception is needed. The pace adds latency and alters no port value. The
+hash unit bench asserts it in every round cycle.
+
+The pace is bounded by ``GET_CHALLENGE``. The testbench's ``errors`` run
+starts sending a ``GET_CHALLENGE`` and expects its response to be offered
+1,500 core cycles later. At one round every two cycles (run HR1, the RTL of
+commit ``ad5f9d6``) the hash alone took 1,657 to 1,660 cycles and that run
+failed, so that pace was not kept. At two rounds every three cycles the hash
+takes at most 1,311 cycles and the run passes.
 
 Run HR0 is the RTL of commit ``9f4c3d0``, which ran one round a cycle, and
-run HR1 that of commit ``ec8ef9f``. Cycle counts come from the hash unit
+run HR2 that of commit ``dbe5f04``. Cycle counts come from the hash unit
 bench (``tests/unit/hash/run.sh``, seeds 1 to 3) and windows from the
 testbench's FIGURE lines (``signoff run signoff/dau.toml --only design,bench``
-for HR0, and with lock, coverage and mutants added for HR1).
+for HR0, and with lock, coverage and mutants added for HR2).
 
 .. list-table::
    :header-rows: 1
@@ -222,53 +230,52 @@ for HR0, and with lock, coverage and mutants added for HR1).
 
    * - Figure
      - Run HR0
-     - Run HR1
+     - Run HR2
      - Change
    * - core cycles for each added 512-bit block
      - 75
-     - 138
-     - +84%
+     - 106
+     - +41%
    * - one-block hash, command to done
      - 88
-     - 151
-     - +63 cycles
+     - 119
+     - +31 cycles
    * - ``GET_CHALLENGE`` hash (reseed and generate)
      - 963 to 968
-     - 1,657 to 1,660
-     - +72%
+     - 1,305 to 1,311
+     - +35%
    * - 3,072-bit key blob (194 words)
      - 1,062 to 1,088
-     - 1,873 to 1,926
-     - +76%
+     - 1,459 to 1,494
+     - +37%
    * - ``verify3072_cycles``
      - 235,979
-     - 236,042
-     - +63 cycles
+     - 236,010
+     - +31 cycles
    * - hash share of a 3,072-bit verification
      - 0.037%
-     - 0.064%
+     - 0.050%
      -
    * - ``workload`` window
      - 1,722,641 ns
-     - 1,723,100 ns
-     - +0.03%
+     - 1,722,867 ns
+     - +0.013%
    * - ``idle`` window
      - 50,006 ns
-     - 50,006 ns
+     - 50,005 ns
      - none
    * - ``hash`` window (16 challenge and key pairs)
      - 272,611 ns
-     - 428,073 ns
-     - +57%
+     - 349,700 ns
+     - +28%
 
 The hash of a verification is its one-block challenge, so a verification
-grows by exactly the 63 cycles of that block. A session at 3,072 bits grows
-by about 1,400 cycles (1,331 for the challenge and key pair in the ``hash``
-window, and 63 for the signature), which is 0.6% of its length. Note that the hash window is now 57% longer for the same work, so
-the hashing power must be measured again over the new window. The
-testbench's ``errors`` run fails on run HR1, because it expects a
-``GET_CHALLENGE`` response within 1,500 core cycles
-(``runs/hash_half_rate.rst``).
+grows by exactly the 31 cycles of that block. A session at 3,072 bits grows
+by about 690 cycles (660 for the challenge and key pair in the ``hash``
+window, and 31 for the signature), which is 0.3% of its length. The idle
+window differs by 1 ns, which is the rounding of its printed ends. Note that
+the hash window is 28% longer for the same work, so the hashing power must
+be measured again over the new window.
 
 Memories
 --------
@@ -529,7 +536,7 @@ each figure over a window of its own run, at 137 MHz:
      - ``test=workload``
      - from the mailbox taking a 3,072-bit SIGNATURE request to its
        response: 19 multiplies of 12,405 cycles each, 235,695 of the
-       window's 236,042 cycles (run HR1)
+       window's 236,010 cycles (run HR2)
    * - ``idle``
      - ``test=idle``
      - 6,850 cycles locked after instantiation, with no port traffic

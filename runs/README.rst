@@ -562,9 +562,9 @@ has the same pixels as run H's, so the file was kept), the routed picture
 database coloured by unit. The channel nets run along the channels on
 Metal3 and Metal5 and turn down beside the stack ends.
 
-Runs HR0 and HR1 are bench runs only, before and after the SHA-256 engine
-was halved to one round every two cycles, and are recorded in
-``hash_half_rate``.
+Runs HR0 to HR2 are bench runs only, on the SHA-256 engine at one round a
+cycle, at one round every two cycles (rejected) and at two rounds every three
+cycles, and are recorded in ``hash_pace``.
 
 Records
 -------
@@ -592,4 +592,4 @@ Records
    signoff_T2
    signoff_R12
    signoff_R13
-   hash_half_rate
+   hash_pace
