@@ -290,6 +290,58 @@ right ``COUNT`` draws entropy.
 TRNG delays instantiation or the challenge response until words arrive.
 Nothing times out. ``GET_CHALLENGE`` waits for the instantiation to finish.
 
+Command latency
+---------------
+
+The hash unit runs SHA-256 at two rounds every three core cycles, so each
+added 512-bit block of a hash takes 106 core cycles. The table gives measured
+latencies at this RTL and at the RTL before the pace was lowered. Run HR0 is
+the RTL of commit ``9f4c3d0``, which ran one round a cycle, and run HR2 that
+of commit ``dbe5f04``. The unit figures come from the hash unit bench
+(``SEED=1``, ``2`` and ``3`` of ``tests/unit/hash/run.sh``), from the command
+to the done pulse, and the range covers the three seeds. The other figures
+come from the testbench runs named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Latency (core cycles)
+     - Run HR0
+     - Run HR2
+     - Source
+   * - each added 512-bit block of a hash
+     - 75
+     - 106
+     - hash unit bench, blobs of 1, 2 and 3 blocks
+   * - one-block hash (the challenge M of a ``SIGNATURE``)
+     - 88
+     - 119
+     - hash unit bench, ``CHALLENGE 1`` and ``2``
+   * - ``GET_CHALLENGE`` reseed and generate, ``trng_valid`` high in a
+       random 3 of 4 cycles
+     - 963 to 968
+     - 1,305 to 1,311
+     - hash unit bench, ``NONCE 2`` to ``5``
+   * - 3,072-bit key blob of 194 words, a word offered in a random 2 of 3
+       cycles
+     - 1,062 to 1,088
+     - 1,459 to 1,494
+     - hash unit bench, ``BLOB 1 x194g``
+   * - ``GET_CHALLENGE`` and 3,072-bit ``LOAD_KEY`` pair, mean of 16
+     - 2,334
+     - 2,994
+     - ``test=hash``, the hash window over 16
+   * - 3,072-bit ``SIGNATURE``, last word to response
+     - 235,979
+     - 236,010
+     - ``test=workload``, ``verify3072_cycles``
+
+Note that the first ``GET_CHALLENGE`` after a core reset also waits for the
+Hash_DRBG to be instantiated. The hash of a verification is only its
+one-block challenge, which is 88 of its 235,979 cycles in run HR0 and 119 of
+236,010 in run HR2.
+
 Permissions and enables
 -----------------------
 

@@ -275,6 +275,45 @@ act on what those chains shift. Whether every clock gate passes the clock
 while ``test_mode`` and ``scan_en`` are high is not seen at the ports, and
 the bench binds nothing inside ``dut``, so only that simulation checks it.
 
+Hash unit bench
+---------------
+
+The hash unit bench (``tests/unit/hash``) drives ``dau_hash`` alone with the
+vectors that ``gen_vectors.py`` writes, and prints the core cycles of every
+command. You run it from the project root with a seed:
+
+.. code-block:: sh
+
+   SEED=1 tests/unit/hash/run.sh
+
+Besides the digests and nonces, it checks the pace of the SHA-256 engine,
+which runs two rounds every three core cycles. The round enables are
+``produce`` (the word registers), ``word_full`` (the schedule slots and the
+round sum), ``consume`` (the e half) and ``advance`` (the a half). While the
+engine is in its ``ROUND`` state, none of them may be high on three
+consecutive cycles, so each is high in at most two of any three. A cycle is
+checked when the engine was in ``ROUND`` in it and in the two cycles before.
+The first violation prints ``BENCH FAIL`` and stops the run. The drain cycle
+after round 63, where the a half advances once more, and the loading and
+finishing cycles, where the chain shifts on every edge, are not rounds and
+are not checked. The bench fails if it never checks a cycle, and at the end
+it prints the count of round cycles and of checked cycles.
+
+No port of ``dau_hash`` or ``dau_top`` shows the pace, because it only adds
+latency, so this is the only check that would catch its loss. It was seen to
+fail on an engine without the pause. In a scratch copy of the RTL,
+``&& !pause`` was removed from the ``msg_ready`` and ``take_schedule``
+assignments of ``dau_sha256``, and ``SEED=1 tests/unit/hash/run.sh`` then
+stopped with:
+
+.. code-block:: text
+
+   BENCH FAIL round gate open on three consecutive cycles at cycle 435 (produce, word_full, consume, advance: 1000, 1100, 1110)
+
+On the RTL of commit ``dbe5f04``, seeds 1 to 3 pass with 46 checks. Each
+run sees about 12,060 round cycles, of which about 11,815 are checked, and
+31,110 gate openings (run HR2).
+
 Surviving mutants
 -----------------
 
@@ -405,3 +444,13 @@ access, and slot 6 differed only in ``testmode``. The read positions of
 ``dau_hash`` now have a clock gate of their own and load only on a take, at
 the end of a hash, and in the start and write-back phases, so edit 27 no
 longer applies as written.
+
+On the RTL of commit ``dbe5f04``, where the SHA-256 engine runs two rounds
+every three cycles, the ``mutants`` check of ``signoff run signoff/dau.toml
+--only lock,design,bench,coverage,mutants`` passed (2 of 2 items, run HR2).
+The bench caught 28 of the 30 mutants over all modules (2 more were proved
+equivalent) and all 20 in control logic, and the survivors are the same two,
+6 and 13, with no new one. The bench cannot
+catch a mutant that removes the pause, because it only shortens latencies,
+and the ``mutants`` check counts only benches of ``dau_top``. The round gate
+check of the hash unit bench catches it, as shown above.
