@@ -346,7 +346,7 @@ with a third (27) in code that has since been rewritten.
        ``u_hash.g_state[10].g_whole.g_single.u_c_icg.test_en`` (the shared
        test enable) stuck at 0 at pin ``SCE`` of
        ``u_hash.u_sha256.g_schedule[6].g_plain.u_icg.u_cell``
-     - In ``g_plain`` of ``dau_sha256``, line 212 ``.test_en(test_en),``
+     - In ``g_plain`` of ``dau_sha256``, line 221 ``.test_en(test_en),``
        becomes ``.test_en((i == 6) ? 1'b0 : test_en),``. Only the clock
        gate of schedule slot 6 loses its test enable.
    * - 27 (``07c4ed1`` only)
