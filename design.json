@@ -6,6 +6,7 @@
     "rtl/dau_sram.sv",
     "rtl/dau_clkrst.sv",
     "rtl/dau_mailbox.sv",
+    "rtl/dau_add32.sv",
     "rtl/dau_sha256.sv",
     "rtl/dau_hash_msg.sv",
     "rtl/dau_hash.sv",

@@ -188,7 +188,15 @@ module dau_sha256 (
   assign ahead_word = back14;
   assign small_sigma0 = rotr(back14, 7) ^ rotr(back14, 18) ^ (back14 >> 3);
   assign small_sigma1 = rotr(earlier_q, 17) ^ rotr(earlier_q, 19) ^ (earlier_q >> 10);
-  assign schedule_word = csa_sum(partial_sum_q, partial_carry_q, small_sigma1) + csa_carry(partial_sum_q, partial_carry_q, small_sigma1);
+  // Each carry-propagate add is a dau_add32 of its own, which synthesis keeps
+  // as a module, so that it maps as a fast adder whatever the logic around it.
+  // Mapped flat, the round paths came out between 5.0 and 7.5 ns on small
+  // edits of this file.
+  dau_add32 u_schedule_add (
+    .x  (csa_sum(partial_sum_q, partial_carry_q, small_sigma1)),
+    .y  (csa_carry(partial_sum_q, partial_carry_q, small_sigma1)),
+    .sum(schedule_word)
+  );
   assign next_word = msg_ready ? msg_word : schedule_word;
 
   // Write each word in place from word_q one cycle after it is produced, so
@@ -268,7 +276,11 @@ module dau_sha256 (
   assign add_constant = finishing ? 32'd0 : constant_q;
   assign sum_base = csa_sum(next_h, add_constant, add_word);
   assign sum_base_carry = csa_carry(next_h, add_constant, add_word);
-  assign sum = csa_sum(sum_base, sum_base_carry, next_d) + csa_carry(sum_base, sum_base_carry, next_d);
+  dau_add32 u_sum_add (
+    .x  (csa_sum(sum_base, sum_base_carry, next_d)),
+    .y  (csa_carry(sum_base, sum_base_carry, next_d)),
+    .sum(sum)
+  );
 
   logic sum_clk;
 
@@ -301,12 +313,20 @@ module dau_sha256 (
   assign choose = (e & f) ^ (~e & g);
   assign majority = (a & b) ^ (a & c) ^ (b & c);
 
-  assign e_round = csa_sum(sum_q, choose, big_sigma1) + csa_carry(sum_q, choose, big_sigma1);
+  dau_add32 u_e_add (
+    .x  (csa_sum(sum_q, choose, big_sigma1)),
+    .y  (csa_carry(sum_q, choose, big_sigma1)),
+    .sum(e_round)
+  );
 
   // Subtract d as its complement plus one, the one in the free carry bit
   assign a_sum0 = csa_sum(e, ~d, majority);
   assign a_carry0 = csa_carry(e, ~d, majority) | 32'd1;
-  assign a_round = csa_sum(a_sum0, a_carry0, big_sigma0) + csa_carry(a_sum0, a_carry0, big_sigma0);
+  dau_add32 u_a_add (
+    .x  (csa_sum(a_sum0, a_carry0, big_sigma0)),
+    .y  (csa_carry(a_sum0, a_carry0, big_sigma0)),
+    .sum(a_round)
+  );
 
   // Chain input: initial value while loading, feed-forward sum while finishing
   logic [31:0] initial_word;
@@ -315,7 +335,11 @@ module dau_sha256 (
   logic [31:0] feed_forward;
 
   assign initial_word = INITIAL_HASH[255 - 32 * step -: 32];
-  assign feed_forward = h + chain[7];
+  dau_add32 u_feed_add (
+    .x  (h),
+    .y  (chain[7]),
+    .sum(feed_forward)
+  );
   assign chain_word = loading ? initial_word : feed_forward;
 
   // Working variables, e half and a half

@@ -15,7 +15,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   --x-assign unique --x-initial unique \
   --top-module dau_hash_tb -Mdir "$out/obj" \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
-  rtl/dau_icg.sv rtl/dau_sha256.sv rtl/dau_hash_msg.sv rtl/dau_hash.sv \
+  rtl/dau_icg.sv rtl/dau_add32.sv rtl/dau_sha256.sv rtl/dau_hash_msg.sv rtl/dau_hash.sv \
   tests/unit/hash/dau_hash_tb.sv > "$out/build.log" 2>&1 || {
     echo "hash: build failed, see $out/build.log"
     exit 1
