@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -C $(WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_HOME=$(FLOW_HOME) \
 	DAU_RTL="$(DAU_RTL)" NUM_CORES=12
 
-.PHONY: all model unit bench synth outline floorplan place cts clock-report grt route final eco images views integration \
+.PHONY: all model unit bench synth engine-depth outline floorplan place cts clock-report grt route final eco images views integration \
 	ci ci-flow check-floorplan early signoff signoff-checks clean-flow FORCE
 
 all: views
@@ -79,6 +79,12 @@ $(RESULTS)/1_synth.odb: $(DAU_RTL) $(SDC) $(SETTINGS)/synth.txt flow/cell_report
 	$(ORFS) clean_synth
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(PYTHON) flow/cell_report.py $(RESULTS)/1_2_yosys.v | tee $(REPORTS)/cells_by_unit.txt
+
+# SHA-256 engine cells and round depth before placement
+engine-depth: $(RESULTS)/1_synth.odb
+	DAU_NETLIST=$(RESULTS)/1_2_yosys.v \
+	DAU_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(WORK)/lib/$(SRAM)_slow_1p08V_125C.lib" \
+	sta -no_init -exit scripts/engine_depth.tcl | tee $(REPORTS)/engine_depth.txt
 
 # Outline from the synthesized netlist
 outline: $(WORK)/outline.mk
