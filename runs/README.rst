@@ -588,3 +588,4 @@ Records
    signoff_T2
    signoff_R12
    signoff_R13
+   synth_order

@@ -1,0 +1,311 @@
+Synthesis order and the SHA-256 engine
+======================================
+
+The SHA-256 round (``u_hash/u_sha256``, module ``dau_sha256``) is a
+single-cycle path at 7.3 ns, so its gate mapping must not move when another
+module is edited. Yosys names the cells that its passes create from one
+counter (``autoidx``), and several passes take cells in name order:
+``techmap`` and ``opt_expr`` sort the module's cells topologically with ties
+broken by name (``TopoSort`` with ``compare_ptr_by_name``), and the ``abc``
+pass extracts gates in the module's cell order. Names are compared as
+strings, so while the counter has a variable number of digits, ``$9999``
+sorts after ``$10000``. A module synthesized earlier changes how far the
+counter has run, and where the counter passes a power of ten inside a
+module, that module's gates can reach ABC in another order and map
+differently.
+
+The flow now starts the counter at 1,000,000,000 in both synthesis steps
+(``YOSYS_FLAGS`` in ``flow/config.mk``, an ORFS variable passed to every
+Yosys call of the stage). Every generated number then has ten digits, and
+name order is creation order whatever ran before. ORFS and its scripts are
+unchanged.
+
+Tools
+-----
+
+``scripts/synth_order.sh ROUNDS FOLDER`` copies the RTL to a scratch folder,
+places the shift module ``tests/cases/synth_order/dau_counter_shift.sv``
+first in ``dau_top`` (``ROUNDS`` adder rounds, none for 0), and runs
+``make synth`` and ``make engine-depth`` there. Set ``DAU_REVISION`` to take
+the RTL from a commit. ``make engine-depth`` runs ``scripts/engine_depth.tcl``
+in OpenSTA on ``1_2_yosys.v`` with the slow Liberty files, an ideal 7.3 ns
+clock and no wires. It prints the engine's leaf cells (the 21 clock-gate
+cells of its sub-modules included) and the worst arrival from the engine's
+registers into ``sum_q``, ``e`` and ``a``::
+
+    engine_depth: u_hash/u_sha256 (dau_sha256$dau_top.u_hash.u_sha256) 7366 cells
+    engine_depth: 1296 registers in u_hash/u_sha256
+    engine_depth: sum_q 32 registers, deepest 5.567 ns (u_hash/u_sha256/word_q[7]$_DFF_P_/Q to u_hash/u_sha256/sum_q[30]$_DFF_P_/D)
+    engine_depth: e     32 registers, deepest 4.884 ns (u_hash/u_sha256/e[2]$_DFF_P_/Q to u_hash/u_sha256/e[30]$_DFF_P_/D)
+    engine_depth: a     32 registers, deepest 5.074 ns (u_hash/u_sha256/a[1]$_DFF_P_/Q to u_hash/u_sha256/a[31]$_DFF_P_/D)
+
+It fails (exit 1) on a missing Liberty file, a netlist without
+``u_hash/u_sha256`` and a netlist in which the ``sum_q`` registers were
+renamed, all three seen on copies of run ``base``'s netlist::
+
+    engine_depth: FAIL no Liberty file /var/cache/dau-syn-base/flow/lib/missing.lib
+    engine_depth: FAIL no instance u_hash/u_sha256
+    engine_depth: FAIL no sum_q registers in u_hash/u_sha256
+
+``scripts/engine_netlist.py`` prints the ``dau_sha256`` module of
+``1_2_yosys.v`` with generated names numbered in order of use and source
+paths cut to the file name. Runs are compared by ``cmp`` on its output.
+
+Runs
+----
+
+Every run below is a synthesis in a folder of its own with this commit's
+flow settings, made by ``scripts/synth_order.sh``. Runs with another counter
+start than 1,000,000,000 set it on the command line, for example::
+
+    scripts/synth_order.sh 0 /var/cache/dau-syn-cross997000 YOSYS_FLAGS="-v 3 --autoidx 997000"
+    DAU_REVISION=589a3b1 scripts/synth_order.sh 1 /var/cache/dau-syn-relfixE1
+
+The counter start 1 is Yosys's own. The current RTL is ``rtl/`` at this
+commit, and the release RTL is that of commit 589a3b1 (release 1.2). The
+shift module's cells include its buffers.
+
+The engine came out the same in every run of one RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Engine cells
+     - ``sum_q`` (ns)
+     - ``e`` (ns)
+     - ``a`` (ns)
+   * - current
+     - 7,366
+     - 5.567
+     - 4.884
+     - 5.074
+   * - release
+     - 7,311
+     - 4.992
+     - 5.330
+     - 5.139
+
+The release's 7,311 cells are the 7,290 instances of the ``dau_sha256``
+module itself and the 21 clock-gate cells of its sub-modules.
+
+Design cells and area are the totals of Yosys's ``stat`` in
+``synth_stat.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Shift module (cells)
+     - Counter start
+     - Design cells
+     - Area (um2)
+     - Engine netlist
+   * - ``base``
+     - current
+     - none
+     - 1
+     - 37,950
+     - 900,556
+     - as ``base``
+   * - ``shift2``
+     - current
+     - 2 rounds, last (872)
+     - 1
+     - 38,822
+     - 909,613
+     - as ``base``
+   * - ``shift5``
+     - current
+     - 5 rounds, last (2,735)
+     - 1
+     - 40,685
+     - 929,643
+     - as ``base``
+   * - ``idx200k``
+     - current
+     - none
+     - 200,001
+     - 37,950
+     - 900,556
+     - as ``base``
+   * - ``idx900k``
+     - current
+     - none
+     - 900,001
+     - 37,950
+     - 900,556
+     - as ``base``
+   * - ``cross900000``
+     - current
+     - none
+     - 900,000
+     - 37,950
+     - 900,556
+     - as ``base``
+   * - ``cross970000``
+     - current
+     - none
+     - 970,000
+     - 37,950
+     - 900,556
+     - as ``base``
+   * - ``cross990000``
+     - current
+     - none
+     - 990,000
+     - 37,950
+     - 900,556
+     - as ``base``
+   * - ``cross996000``
+     - current
+     - none
+     - 996,000
+     - 37,952
+     - 900,997
+     - as ``base``
+   * - ``cross996500``
+     - current
+     - none
+     - 996,500
+     - 37,955
+     - 901,871
+     - as ``base``
+   * - ``cross996800``
+     - current
+     - none
+     - 996,800
+     - 37,965
+     - 902,004
+     - as ``base``
+   * - ``cross997000``
+     - current
+     - none
+     - 997,000
+     - 37,935
+     - 900,657
+     - as ``base``
+   * - ``fix0``
+     - current
+     - none
+     - 1,000,000,000
+     - 37,950
+     - 900,556
+     - as ``base``
+   * - ``fix2``
+     - current
+     - 2 rounds, last (872)
+     - 1,000,000,000
+     - 38,822
+     - 909,613
+     - as ``base``
+   * - ``fix5``
+     - current
+     - 5 rounds, last (2,735)
+     - 1,000,000,000
+     - 40,685
+     - 929,643
+     - as ``base``
+   * - ``fixcross``
+     - current
+     - none
+     - 1,000,997,000
+     - 37,950
+     - 900,556
+     - as ``base``
+   * - ``rel0``
+     - release
+     - none
+     - 1
+     - 37,895
+     - 899,406
+     - as ``rel0``
+   * - ``rel1``
+     - release
+     - 1 round, last (376)
+     - 1
+     - 38,271
+     - 903,211
+     - as ``rel0``
+   * - ``rel2``
+     - release
+     - 2 rounds, last (872)
+     - 1
+     - 38,767
+     - 908,463
+     - as ``rel0``
+   * - ``relE1``
+     - release
+     - 1 round, first (376)
+     - 1
+     - 38,271
+     - 903,211
+     - as ``rel0``
+   * - ``relE2``
+     - release
+     - 2 rounds, first (908)
+     - 1
+     - 39,016
+     - 909,261
+     - as ``rel0``
+   * - ``relfix0``
+     - release
+     - none
+     - 1,000,000,000
+     - 37,895
+     - 899,406
+     - as ``rel0``
+   * - ``relfixE1``
+     - release
+     - 1 round, first (376)
+     - 1,000,000,000
+     - 38,271
+     - 903,211
+     - as ``rel0``
+   * - ``relfixE2``
+     - release
+     - 2 rounds, first (908)
+     - 1,000,000,000
+     - 39,016
+     - 909,261
+     - as ``rel0``
+
+All engine netlists of one RTL compared equal, with and without the fixed
+counter start, so none of the shift modules and none of the counter starts
+moved the engine in these runs. Runs marked "last" were made with an earlier
+version of the script that placed the shift module last in ``dau_top``. The
+canonicalize step gave the engine the same names with the shift module first
+or last (``proc`` numbers the engine's multiplexers from 542 in runs
+``rel0``, ``relE1`` and ``relE2``), so a shift reaches only the names made in
+the second step.
+
+Run ``cross997000`` shows the effect of a counter that passes 1,000,000
+inside a module. The sequencer came out with one logic cell and 14 buffers
+fewer than in run ``base`` from the same RTL::
+
+    u_seq   dau_seq$dau_top.u_seq   1447   136   157   0    (base)
+    u_seq   dau_seq$dau_top.u_seq   1446   136   143   0    (cross997000)
+
+Starts of 996,000, 996,500 and 996,800 moved the sequencer or the array
+controller as well (37,952 to 37,965 design cells against 37,950). Starts of
+900,000 to 990,000, which pass 1,000,000 elsewhere, left the design as in run
+``base``. With the counter at ten digits, run ``fixcross`` (the same shift of
+997,000 on top of 1,000,000,000) gave the design of run ``fix0``.
+
+The fixed start changes no name, module or cell. The whole netlists of runs
+``base``, ``fix0`` and ``fixcross``, with generated numbers masked and source
+paths cut, compared equal, so the hierarchy, the instance names and the
+clock-gate cells are as before, and the scan replacement at the floorplan
+starts from the same netlist.
+
+Not checked
+-----------
+
+The earlier finding, a round sum 1.4 ns deeper after a shift of 300 gates,
+was not reproduced. The release's round sum was measured here at 4.99 ns
+(run ``rel0``), not the 5.24 ns of the earlier measure, whose conditions
+were not repeated. No run went past synthesis, so the effect on repair
+buffers and on setup after placement was not measured, and the clock-gate
+and scan cells after placement were not compared. The engine's netlist was
+compared, but not the rest of the design's.
