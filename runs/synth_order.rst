@@ -165,6 +165,34 @@ Design cells and area are the totals of Yosys's ``stat`` in
      - 37,952
      - 900,997
      - as ``base``
+   * - ``cross996100``
+     - current
+     - none
+     - 996,100
+     - 37,952
+     - 900,997
+     - as ``base``
+   * - ``cross996200``
+     - current
+     - none
+     - 996,200
+     - 38,029
+     - 901,332
+     - as ``base``
+   * - ``cross996300``
+     - current
+     - none
+     - 996,300
+     - 37,927
+     - 900,626
+     - as ``base``
+   * - ``cross996400``
+     - current
+     - none
+     - 996,400
+     - 37,950
+     - 900,556
+     - as ``base``
    * - ``cross996500``
      - current
      - none
@@ -287,10 +315,12 @@ fewer than in run ``base`` from the same RTL::
     u_seq   dau_seq$dau_top.u_seq   1447   136   157   0    (base)
     u_seq   dau_seq$dau_top.u_seq   1446   136   143   0    (cross997000)
 
-Starts of 996,000, 996,500 and 996,800 moved the sequencer or the array
-controller as well (37,952 to 37,965 design cells against 37,950). Starts of
-900,000 to 990,000, which pass 1,000,000 elsewhere, left the design as in run
-``base``. With the counter at ten digits, run ``fixcross`` (the same shift of
+Starts of 996,500 to 997,000 moved the sequencer, and starts of 996,000 to
+996,300 moved the array controller (``dau_mont``), from 37,927 to 38,029
+design cells against 37,950. The sequencer is synthesized just ahead of the
+engine in every pass, yet no start moved the engine. Starts of 900,000 to
+990,000 and 996,400, which pass 1,000,000 elsewhere, left the design as in
+run ``base``. With the counter at ten digits, run ``fixcross`` (the same shift of
 997,000 on top of 1,000,000,000) gave the design of run ``fix0``.
 
 The fixed start changes no name, module or cell. The whole netlists of runs
@@ -302,10 +332,13 @@ starts from the same netlist.
 Not checked
 -----------
 
-The earlier finding, a round sum 1.4 ns deeper after a shift of 300 gates,
-was not reproduced. The release's round sum was measured here at 4.99 ns
-(run ``rel0``), not the 5.24 ns of the earlier measure, whose conditions
-were not repeated. No run went past synthesis, so the effect on repair
-buffers and on setup after placement was not measured, and the clock-gate
-and scan cells after placement were not compared. The engine's netlist was
-compared, but not the rest of the design's.
+The deeper round sum of trial A2 in ``runs/power.rst`` (6.51 ns after a
+dummy module of 300 gates on the release RTL, and 7,324 engine cells after
+one of 49 gates) was not reproduced. That dummy's placement is not recorded,
+and the shift modules here were placed first and last in ``dau_top`` only.
+The release's round sum was measured here at 4.99 ns (run ``rel0``), not the
+5.24 ns of that record, whose conditions were not repeated. Counter starts
+were tried on the current RTL only. No run went past synthesis, so repair
+buffers, setup after placement and the scan cells were not compared. Whole
+netlists were compared for runs ``base``, ``fix0`` and ``fixcross`` only,
+and for the other runs the engine's netlist and the design totals.
