@@ -38,9 +38,9 @@ export ABC_AREA = 0
 # The flow SDC has no -period of its own for the platform to read
 export ABC_CLOCK_PERIOD_IN_PS = 7300
 export REMOVE_ABC_BUFFERS = 1
-# Start Yosys's name counter at ten digits in both synthesis steps. Techmap and ABC
-# take gates in name order, and with names of one width that order no longer moves
-# when an edit elsewhere shifts the counter (runs/synth_order.rst).
+# Start Yosys's name counter at ten digits in both synthesis steps. Techmap takes
+# gates in name order, and a counter that passes a power of ten inside a module
+# reorders them. Other edits can still move the SHA-256 engine (runs/synth_order.rst).
 export YOSYS_FLAGS = -v 3 --autoidx 1000000000
 
 # Floorplan

@@ -2,36 +2,44 @@ Synthesis order and the SHA-256 engine
 ======================================
 
 The SHA-256 round (``u_hash/u_sha256``, module ``dau_sha256``) is a
-single-cycle path at 7.3 ns, so its gate mapping must not move when another
-module is edited. Yosys names the cells that its passes create from one
-counter (``autoidx``), and several passes take cells in name order:
-``techmap`` and ``opt_expr`` sort the module's cells topologically with ties
-broken by name (``TopoSort`` with ``compare_ptr_by_name``), and the ``abc``
-pass extracts gates in the module's cell order. Names are compared as
-strings, so while the counter has a variable number of digits, ``$9999``
-sorts after ``$10000``. A module synthesized earlier changes how far the
-counter has run, and where the counter passes a power of ten inside a
-module, that module's gates can reach ABC in another order and map
-differently.
+single-cycle path at 7.3 ns, so its gate mapping should not move when another
+module is edited. Two ways in which a module's mapping moves with edits
+elsewhere were found. The first moved the sequencer and the array controller
+in these runs and is now closed. The second moved the engine and is open.
 
-The flow now starts the counter at 1,000,000,000 in both synthesis steps
-(``YOSYS_FLAGS`` in ``flow/config.mk``, an ORFS variable passed to every
-Yosys call of the stage). Every generated number then has ten digits, and
-name order is creation order whatever ran before. ORFS and its scripts are
-unchanged.
+Yosys names the cells that its passes create from one counter (``autoidx``),
+and ``techmap`` and ``opt_expr`` sort a module's cells topologically with
+ties broken by name (``TopoSort`` with ``compare_ptr_by_name``), comparing
+names as strings. The ``abc`` pass then extracts gates in the module's cell
+order. While the counter has a variable number of digits, ``$9999`` sorts
+after ``$10000``, so a counter that passes a power of ten inside a module
+reorders its gates, and any edit in a module synthesized earlier changes
+where that happens. The flow now starts the counter at 1,000,000,000 in both
+synthesis steps (``YOSYS_FLAGS`` in ``flow/config.mk``, an ORFS variable
+given to every Yosys call of the stage). Every generated number has ten
+digits, and name order is creation order. ORFS and its scripts are
+unchanged, and the netlist is the same as before.
+
+A shift module written with processes, placed ahead of the engine, moved the
+engine's deepest round path by up to 1.24 ns on the current RTL and 1.01 ns
+on the release RTL, with the fixed start exactly as without it. The engine's
+RTLIL after the canonicalize step was the same as without the shift module,
+so the synthesis step depends on more than the counter. Synthesizing the
+engine in a Yosys run of its own, which would isolate it, was not tried.
 
 Tools
 -----
 
 ``scripts/synth_order.sh ROUNDS FOLDER`` copies the RTL to a scratch folder,
 places the shift module ``tests/cases/synth_order/dau_counter_shift.sv``
-first in ``dau_top`` (``ROUNDS`` adder rounds, none for 0), and runs
-``make synth`` and ``make engine-depth`` there. Set ``DAU_REVISION`` to take
-the RTL from a commit. ``make engine-depth`` runs ``scripts/engine_depth.tcl``
-in OpenSTA on ``1_2_yosys.v`` with the slow Liberty files, an ideal 7.3 ns
-clock and no wires. It prints the engine's leaf cells (the 21 clock-gate
-cells of its sub-modules included) and the worst arrival from the engine's
-registers into ``sum_q``, ``e`` and ``a``::
+first in ``dau_top`` (``ROUNDS`` rounds, none for 0), and runs
+``make synth`` and ``make engine-depth`` there. Set ``DAU_REVISION`` to take the
+RTL from a commit, and ``DAU_SHIFT_PARENT=hash`` to place the shift module
+in ``dau_hash`` after the engine. ``make engine-depth`` runs
+``scripts/engine_depth.tcl`` in OpenSTA on ``1_2_yosys.v`` with the slow
+Liberty files, an ideal 7.3 ns clock and no wires. It prints the engine's
+leaf cells (the 21 clock-gate cells of its sub-modules included) and the
+worst arrival from the engine's registers into ``sum_q``, ``e`` and ``a``::
 
     engine_depth: u_hash/u_sha256 (dau_sha256$dau_top.u_hash.u_sha256) 7366 cells
     engine_depth: 1296 registers in u_hash/u_sha256
@@ -65,7 +73,12 @@ The counter start 1 is Yosys's own. The current RTL is ``rtl/`` at this
 commit, and the release RTL is that of commit 589a3b1 (release 1.2). The
 shift module's cells include its buffers.
 
-The engine came out the same in every run of one RTL:
+Shift module with assignments
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first form of the shift module (commit 020fa89) was written with
+continuous assignments only. With it, and with counter starts alone, the
+engine came out the same in every run of one RTL:
 
 .. list-table::
    :header-rows: 1
@@ -299,14 +312,143 @@ Design cells and area are the totals of Yosys's ``stat`` in
      - 909,261
      - as ``rel0``
 
-All engine netlists of one RTL compared equal, with and without the fixed
-counter start, so none of the shift modules and none of the counter starts
-moved the engine in these runs. Runs marked "last" were made with an earlier
-version of the script that placed the shift module last in ``dau_top``. The
-canonicalize step gave the engine the same names with the shift module first
-or last (``proc`` numbers the engine's multiplexers from 542 in runs
-``rel0``, ``relE1`` and ``relE2``), so a shift reaches only the names made in
-the second step.
+Runs marked "last" were made with an earlier version of the script that
+placed the shift module last in ``dau_top``. The canonicalize step gave the
+engine the same names with the shift module first or last (``proc`` numbers
+the engine's multiplexers from 542 in runs ``rel0``, ``relE1`` and
+``relE2``).
+
+Shift module with processes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift module in ``tests/cases/synth_order`` now selects bit by bit in
+``always_comb`` processes (479 cells at one round, 2,683 at four). It moved
+the engine on both RTLs, and the fixed counter start gave exactly the same
+engine as Yosys's own start in every pair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Shift module
+     - Counter start
+     - Engine cells
+     - ``sum_q`` (ns)
+     - ``e`` (ns)
+     - ``a`` (ns)
+     - Design cells
+   * - ``base``
+     - current
+     - none
+     - 1
+     - 7,366
+     - 5.567
+     - 4.884
+     - 5.074
+     - 37,950
+   * - ``curP1``
+     - current
+     - 1 round, first
+     - 1
+     - 7,314
+     - 5.697
+     - 5.788
+     - 6.312
+     - 38,103
+   * - ``fixP1``
+     - current
+     - 1 round, first
+     - 1,000,000,000
+     - 7,314
+     - 5.697
+     - 5.788
+     - 6.312
+     - 38,103
+   * - ``rel0``
+     - release
+     - none
+     - 1
+     - 7,311
+     - 4.992
+     - 5.330
+     - 5.139
+     - 37,895
+   * - ``relP1``
+     - release
+     - 1 round, first
+     - 1
+     - 7,240
+     - 5.826
+     - 6.185
+     - 6.145
+     - 38,029
+   * - ``relfixP1``
+     - release
+     - 1 round, first
+     - 1,000,000,000
+     - 7,240
+     - 5.826
+     - 6.185
+     - 6.145
+     - 38,029
+   * - ``relP4``
+     - release
+     - 4 rounds, first
+     - 1
+     - 7,180
+     - 5.114
+     - 5.592
+     - 5.058
+     - 40,346
+   * - ``relfixP4``
+     - release
+     - 4 rounds, first
+     - 1,000,000,000
+     - 7,180
+     - 5.114
+     - 5.592
+     - 5.058
+     - 40,346
+   * - ``relH1``
+     - release
+     - 1 round, in ``dau_hash``
+     - 1
+     - 7,311
+     - 4.992
+     - 5.330
+     - 5.139
+     - 38,374
+   * - ``relH4``
+     - release
+     - 4 rounds, in ``dau_hash``
+     - 1
+     - 7,260
+     - 5.470
+     - 5.369
+     - 5.629
+     - 40,527
+   * - ``relfixH4``
+     - release
+     - 4 rounds, in ``dau_hash``
+     - 1,000,000,000
+     - 7,260
+     - 5.470
+     - 5.369
+     - 5.629
+     - 40,527
+
+The engine netlists of each pair compared equal, and run ``relH1`` gave the
+engine of run ``rel0``. On the current RTL the deepest path into ``a``
+(``fixP1``) arrives at 6.31 ns, 1.24 ns later than in run ``base``. The engine's RTLIL after the canonicalize step
+of run ``relP1`` is that of run ``rel0`` apart from source attributes. In
+the hash unit the shift module is the module that ``proc`` takes just ahead
+of the engine, and four rounds moved the engine's multiplexer names from
+542 to 926 and up, which the fixed start turns into names of ten digits with
+no change in the result.
+
+Counter passing a power of ten
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run ``cross997000`` shows the effect of a counter that passes 1,000,000
 inside a module. The sequencer came out with one logic cell and 14 buffers
@@ -320,8 +462,8 @@ Starts of 996,500 to 997,000 moved the sequencer, and starts of 996,000 to
 design cells against 37,950. The sequencer is synthesized just ahead of the
 engine in every pass, yet no start moved the engine. Starts of 900,000 to
 990,000 and 996,400, which pass 1,000,000 elsewhere, left the design as in
-run ``base``. With the counter at ten digits, run ``fixcross`` (the same shift of
-997,000 on top of 1,000,000,000) gave the design of run ``fix0``.
+run ``base``. With the counter at ten digits, run ``fixcross`` (the same
+shift of 997,000 on top of 1,000,000,000) gave the design of run ``fix0``.
 
 The fixed start changes no name, module or cell. The whole netlists of runs
 ``base``, ``fix0`` and ``fixcross``, with generated numbers masked and source
@@ -332,13 +474,14 @@ starts from the same netlist.
 Not checked
 -----------
 
-The deeper round sum of trial A2 in ``runs/power.rst`` (6.51 ns after a
-dummy module of 300 gates on the release RTL, and 7,324 engine cells after
-one of 49 gates) was not reproduced. That dummy's placement is not recorded,
-and the shift modules here were placed first and last in ``dau_top`` only.
-The release's round sum was measured here at 4.99 ns (run ``rel0``), not the
+What else in the synthesis step carries an edit elsewhere into the engine
+was not found, and synthesizing the engine in a Yosys run of its own was
+not tried. The deeper round sum of trial A2 in ``runs/power.rst`` (6.51 ns
+after a dummy module of 300 gates, 7,324 engine cells after one of 49
+gates) was not repeated with that dummy, whose form is not recorded. The
+release's round sum was measured here at 4.99 ns (run ``rel0``), not the
 5.24 ns of that record, whose conditions were not repeated. Counter starts
-were tried on the current RTL only. No run went past synthesis, so repair
-buffers, setup after placement and the scan cells were not compared. Whole
-netlists were compared for runs ``base``, ``fix0`` and ``fixcross`` only,
-and for the other runs the engine's netlist and the design totals.
+alone were tried on the current RTL only. No run went past synthesis, so
+repair buffers, setup after placement and the scan cells were not compared.
+Whole netlists were compared for runs ``base``, ``fix0`` and ``fixcross``
+only, and for the other runs the engine's netlist and the design totals.

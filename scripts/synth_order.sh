@@ -12,7 +12,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 # Copy the RTL and add the shift module to the top
-# The shift module is placed first in the top, so that it is elaborated ahead of the engine.
+# The shift module is placed first in the top, or with DAU_SHIFT_PARENT=hash in the hash
+# unit after the engine, which makes it the module that the canonicalize step's proc
+# pass takes just ahead of the engine.
 mkdir -p "$folder/rtl"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 revision=${DAU_REVISION:-}
@@ -35,7 +37,20 @@ if [ "$rounds" -gt 0 ]; then
                            print "  );"; port = 2; next }
     { print }' "$folder/rtl/dau_top.sv" > "$folder/rtl/dau_top.sv.new"
   mv "$folder/rtl/dau_top.sv.new" "$folder/rtl/dau_top.sv"
-  grep -q u_counter_shift "$folder/rtl/dau_top.sv"
+  if [ "${DAU_SHIFT_PARENT:-top}" = hash ]; then
+    echo "synth_order: shift module in the hash unit"
+    awk '
+      /dau_sha256 u_sha256 \($/ { engine = 1 }
+      { print }
+      engine && /^  \);$/ { print ""; print "  (* keep *) logic [31:0] shift_word;";
+                            print "  dau_counter_shift u_counter_shift (";
+                            print "    .data_in  (trng_data),"; print "    .data_out (shift_word)";
+                            print "  );"; engine = 0 }' "$folder/rtl/dau_hash.sv" > "$folder/rtl/dau_hash.sv.new"
+    mv "$folder/rtl/dau_hash.sv.new" "$folder/rtl/dau_hash.sv"
+    grep -q u_counter_shift "$folder/rtl/dau_hash.sv"
+    sed -i '/^  dau_counter_shift u_counter_shift (/,/^  );/d; /shift_out/d' "$folder/rtl/dau_top.sv"
+  fi
+  grep -q u_counter_shift "$folder/rtl/dau_top.sv" "$folder/rtl/dau_hash.sv"
   rtl="rtl/dau_counter_shift.sv $rtl"
 else
   echo "synth_order: RTL as it is in $folder"
