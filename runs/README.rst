@@ -593,3 +593,4 @@ Records
    signoff_R12
    signoff_R13
    hash_pace
+   synth_order
