@@ -5,7 +5,11 @@ The SHA-256 round (``u_hash/u_sha256``, module ``dau_sha256``) is a
 single-cycle path at 7.3 ns, so its gate mapping should not move when another
 module is edited. Two ways in which a module's mapping moves with edits
 elsewhere were found. The first moved the sequencer and the array controller
-in these runs and is now closed. The second moved the engine and is open.
+in these runs and is closed by a fixed counter start. The second moved the
+engine by up to 1.24 ns, and the engine's own edits moved it by 2.5 ns. It is
+closed for the round's adders, which are now modules of their own
+(``rtl/dau_add32.sv``), and the engine's deepest round path now moves by at
+most 0.04 ns (section "Round adders kept as modules").
 
 Yosys names the cells that its passes create from one counter (``autoidx``),
 and ``techmap`` and ``opt_expr`` sort a module's cells topologically with
@@ -471,12 +475,81 @@ paths cut, compared equal, so the hierarchy, the instance names and the
 clock-gate cells are as before, and the scan replacement at the floorplan
 starts from the same netlist.
 
+Round adders kept as modules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pace change of commit dbe5f04 added one register and two gate inputs to
+the engine, and its synthesis (fixed counter start) went to 7,196 engine
+cells with the round sum at 7.51 ns, ``e`` at 6.47 ns and ``a`` at 7.03 ns.
+A trial flow on that netlist entered the tree stage's repair at -1.93 ns
+(``u_hash/u_sha256/a[31]``) against -0.26 ns in release 1.2, and was stopped.
+A tighter ABC target (``ABC_CLOCK_PERIOD_IN_PS`` 5,200 and 6,000) gave the
+same netlist: the stock speed script does not use the target in mapping.
+
+Each of the round's five carry-propagate adds (schedule word, round sum,
+``e``, ``a`` and the feed-forward) is now an instance of ``dau_add32``, which
+``SYNTH_HIERARCHICAL`` with a minimum keep size of 0 keeps as a module
+through mapping, so ABC maps each adder alone. ``scripts/engine_netlist.py``
+now prints the engine's module and its five adder modules. Runs ``K-*`` are
+synthesis-only runs of commit b71f3fa with the shift module of processes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Shift module
+     - Engine cells
+     - ``sum_q`` (ns)
+     - ``e`` (ns)
+     - ``a`` (ns)
+     - Adder modules
+     - Engine module
+   * - ``K-base``
+     - none
+     - 6,665
+     - 4.491
+     - 4.240
+     - 4.405
+     - as ``K-base``
+     - as ``K-base``
+   * - ``K-P1``
+     - 1 round, first
+     - 6,665
+     - 4.530
+     - 4.240
+     - 4.376
+     - as ``K-base``
+     - differs
+   * - ``K-P4``
+     - 4 rounds, first
+     - 6,701
+     - 4.529
+     - 4.240
+     - 4.414
+     - as ``K-base``
+     - differs
+   * - ``K-H4``
+     - 4 rounds, in ``dau_hash``
+     - 6,666
+     - 4.530
+     - 4.240
+     - 4.376
+     - as ``K-base``
+     - differs
+
+The five adder netlists compared equal in every run. The engine's other
+logic (carry-save stages, selects, schedule reads) still moves, and with it
+the deepest round path by up to 0.04 ns, against 1.24 ns with the engine
+flat. Every round path now arrives 0.5 to 1.1 ns earlier than in release
+1.2's netlist (4.99, 5.33 and 5.14 ns). The whole design has 33,522 logic
+cells in place of 33,840 and the same area within 0.01% (898,628 um2).
+
 Not checked
 -----------
 
-What else in the synthesis step carries an edit elsewhere into the engine
-was not found, and synthesizing the engine in a Yosys run of its own was
-not tried. The deeper round sum of trial A2 in ``runs/power.rst`` (6.51 ns
+What else in the synthesis step carries an edit elsewhere into the engine's
+logic outside the adders was not found, and synthesizing the engine in a
+Yosys run of its own was not tried. The deeper round sum of trial A2 in ``runs/power.rst`` (6.51 ns
 after a dummy module of 300 gates, 7,324 engine cells after one of 49
 gates) was not repeated with that dummy, whose form is not recorded. The
 release's round sum was measured here at 4.99 ns (run ``rel0``), not the

@@ -98,7 +98,7 @@ Mutants 6 and 13 survive and cannot be seen at the ports
 
 ## RTL freeze
 
-The RTL is frozen at commit `1bfbca5` (files in `rtl/`, listed in
+The RTL is frozen at commit `c8c3b84` (files in `rtl/`, listed in
 `design.json`). The outline did not move: die 1,729.44 x 1,152.90 um
 (1,993,871 um2, 1.5001:1), core 1,689.12 x 1,107.54 um, 53.11% utilization
 at synthesis of run e3-k. The flow now holds this outline fixed
@@ -118,6 +118,8 @@ its reason:
 | `1bfbca5` | `rtl/dau_seq.sv`, `rtl/dau_mailbox.sv` | sequencer root gate closed while a hash runs, done pulse held on the trunk clock; mailbox clock request off while a frame waits; header, word-count and response registers on leaf gates | power record (`runs/power.rst`): sequencer root open 99.9% of the hash window, 80 mailbox flops clocked for rare changes |
 | `1bfbca5` | `rtl/dau_sram.sv`, `rtl/dau_top.sv` | read-data register loads only on the edge after a read | 384 read-data flops clocked during the key writes of the hash window |
 | `1bfbca5` | `rtl/dau_hash.sv` | V and C read positions on a leaf gate | 32 flops clocked in every cycle of a hash, for a move in one cycle of five |
+| `dbe5f04` | `rtl/dau_sha256.sv` | two SHA-256 rounds every three core cycles: after two words in a row the engine pauses a cycle, so its round gates open in at most two of three cycles | power record (`runs/power.rst`): the engine's round registers, logic and gated trees draw most of the hash window; one round every two cycles took `GET_CHALLENGE` to 1,657 cycles, past the 1,500 in which the bench's `errors` run expects the response (`runs/hash_pace.rst`) |
+| `c8c3b84` | `rtl/dau_sha256.sv`, `rtl/dau_add32.sv` | the round's five carry-propagate adds as `dau_add32` modules, which synthesis keeps | flat, the engine's round paths came out between 5.0 and 7.5 ns on small edits (`runs/synth_order.rst`) |
 
 ## Building
 
