@@ -310,7 +310,8 @@ stopped with:
 
    BENCH FAIL round gate open on three consecutive cycles at cycle 435 (produce, word_full, consume, advance: 1000, 1100, 1110)
 
-On the RTL of commit ``dbe5f04``, seeds 1 to 3 pass with 46 checks. Each
+On the RTL of commit ``dbe5f04``, and of ``c8c3b84`` with its round adders
+as modules, seeds 1 to 3 pass with 46 checks. Each
 run sees about 12,060 round cycles, of which about 11,815 are checked, and
 31,110 gate openings (run HR2).
 
@@ -346,7 +347,7 @@ with a third (27) in code that has since been rewritten.
        ``u_hash.g_state[10].g_whole.g_single.u_c_icg.test_en`` (the shared
        test enable) stuck at 0 at pin ``SCE`` of
        ``u_hash.u_sha256.g_schedule[6].g_plain.u_icg.u_cell``
-     - In ``g_plain`` of ``dau_sha256``, line 221 ``.test_en(test_en),``
+     - In ``g_plain`` of ``dau_sha256``, line 229 ``.test_en(test_en),``
        becomes ``.test_en((i == 6) ? 1'b0 : test_en),``. Only the clock
        gate of schedule slot 6 loses its test enable.
    * - 27 (``07c4ed1`` only)
