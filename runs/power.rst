@@ -717,3 +717,262 @@ sized smaller than the frozen outline. Cell downsizing, probed after the
 release, raises the share. Release 1.2 reads 40.90% on its final database
 (run R13), and the row stays in ``signoff/pending`` with that figure.
 
+
+Release 1.3: two rounds every three cycles
+------------------------------------------
+
+The lever of release 1.3 is the rate of the round, not its energy. The
+specification's power limits come from the SoC's standby budget and set no
+hash latency, and the SHA-256 engine was the bottleneck of the hash window
+(its half gates open 77.6% of the window). The engine now produces a word
+in at most two of any three cycles (commit ``dbe5f04``), so its word,
+schedule, sum and half gates open at two thirds of the rate while the
+energy of each round stays the same. One round every two cycles was tried
+first and rejected, because ``GET_CHALLENGE`` then took 1,657 cycles and
+the testbench's ``errors`` run expects its response within 1,500
+(``runs/hash_pace.rst``). Each round stays a one-cycle path, with no timing
+exception: the sum formed with ``word_full`` is consumed in the next cycle,
+so the paths into ``sum_q``, ``e`` and ``a`` cannot take two cycles without
+a new pipeline. The round's five adders are modules of their own
+(``runs/synth_order.rst``), so that the round maps as a fast adder whatever
+the edits around it.
+
+Run V13 is the flow of commit ``33cb388`` on twelve threads in a clean
+clone (28 December, 06:26 to 07:28 with the ECO stage, views to 07:31). Its
+figures below are from sign-off's power check on the routed design before
+the ECO stage and on the final database after it, each window in a run of
+its own (``signoff run signoff/dau.toml --only power -D final=FOLDER``
+with the window's ``power_run``, ``power_from`` and ``power_to``, as
+``scripts/power_ratio.py`` sets them).
+The baselines are release 1.2's routed design (run T2, the same file as run
+R13's) and final database (run R13).
+
+.. list-table:: Standard cells, typical corner (mW)
+   :header-rows: 1
+
+   * - Window
+     - Release 1.2 routed
+     - Run V13 routed
+     - Release 1.2 final (R13)
+     - Run V13 final
+   * - ``workload``
+     - 33.080
+     - 33.039
+     - 33.185
+     - 33.155
+   * - ``idle``
+     - 0.915 (2.77%)
+     - 0.932 (2.82%)
+     - 0.931 (2.81%)
+     - 0.944 (2.85%)
+   * - ``hash``
+     - 13.489 (40.78%)
+     - 11.254 (34.06%)
+     - 13.574 (40.90%)
+     - 11.298 (34.08%)
+
+The hashing share falls by 6.8 points, to 4.0 points inside the aim of 38%.
+The windows' lengths come from the testbench's FIGURE lines (run HR0 for
+release 1.2's RTL, run HR2 for this one), and power times length gives
+each window's energy in the final databases:
+
+.. list-table:: Window energy, standard cells, final database
+   :header-rows: 1
+
+   * - Window
+     - Length, 1.2 / 1.3 (us)
+     - Energy, 1.2 (uJ)
+     - Energy, 1.3 (uJ)
+   * - ``workload``
+     - 1,722.641 / 1,722.867
+     - 57.166
+     - 57.123
+   * - ``idle``
+     - 50.006 / 50.005
+     - 0.0466
+     - 0.0472
+   * - ``hash``
+     - 272.611 / 349.700
+     - 3.700
+     - 3.951
+
+The hash window's energy rose by 6.8% while its power fell by 16.8%. The
+split by unit and group (``scripts/power_breakdown.py`` on the two final
+databases) shows where it went:
+
+.. list-table:: Hash window, final database (mW)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (R13)
+     - Run V13
+   * - hash unit: tree, flops, logic
+     - 1.756, 5.857, 3.557 (11.312 with gates)
+     - 1.490, 4.827, 2.775 (9.238 with gates)
+   * - shared tree above the unit roots
+     - 0.697
+     - 0.726
+   * - engine half gates open, word and sum gates open
+     - 77.6%, 66.8%
+     - 60.3%, 51.9%
+   * - hash unit root gate open
+     - 98.5%
+     - 98.8%
+   * - hash-unit register clock pins toggling a core cycle
+     - 497.4
+     - 408.1
+   * - registers changing value a core cycle (all units)
+     - 210
+     - 166
+
+The engine's registers and logic switch 22 to 26% less per core cycle,
+which is the slower pace spread over a window 28% longer. What does not
+slow down is the hash unit's control on its root clock, open in nearly
+every cycle, and the sequencer and shared tree, whose power per cycle is
+the same and whose energy therefore grows with the window. That part is
+what the control-register gating of trial A2c (below) addresses.
+
+Trial A2c: control-register gating at the new pace
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial A2c makes the change of trial A2b again on the RTL of commit
+``1abd834``, where the SHA-256 engine runs two rounds every three core
+cycles and keeps its five carry-propagate adds as ``dau_add32`` modules.
+The RTL of A2 and A2b was not kept, so it was written again from the two
+records above. With the rounds slower, the unit's root-clock registers
+take a larger part of the hash window than they did in release 1.1.
+
+.. list-table:: Registers moved off the hash unit's root clock
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Gate
+     - Enable
+   * - ``index``, ``bytes``, ``data_done``, ``marker_done``,
+       ``length_armed`` (``dau_hash_msg``)
+     - 21
+     - ``u_take_icg``, the previous word's gate renamed
+     - ``start || take``
+   * - ``step``, ``phase``, ``collect_count``, ``write_step``,
+       ``instantiated`` (``dau_hash``)
+     - 15
+     - ``u_step_icg``, new
+     - ``step_load``
+   * - ``position`` (``dau_sha256``)
+     - 16
+     - ``u_word_icg``
+     - ``produce``
+
+``step_load`` is the load condition of its registers: an accepted command,
+a TRNG word taken, and every cycle of a step other than idle and collect,
+except in the hash phase, where it waits for the engine's ``done``. The
+earlier records count 16 flops in this group, and the RTL declares 15.
+``done`` and ``awake`` stay on the root clock, because ``done`` must clear
+in the cycle after it is set, so the done pulse is now formed in a block of
+its own from the same conditions. ``produce`` is raised only in the
+engine's round state, where ``position`` loaded before. Every moved
+register keeps its reset and next-state logic. ``produced``, ``round`` and
+the engine's ``state`` and ``step`` stay on the root clock. The unit's root
+clock now drives 34 flops directly, against 86 at ``1abd834`` (Yosys
+``proc`` and ``flatten`` on the unit's five source files).
+
+.. list-table:: Checks on trial A2c
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - hash unit bench, seeds 1 to 3
+     - pass, 46 checks each; no round gate open on three consecutive
+       cycles (31,110 openings a run)
+   * - control, multiplier and top-level unit benches (1,024 bits)
+     - pass
+   * - ``make model``
+     - pass
+   * - ``scripts/run_xcheck.sh``
+     - 21 passed, no control output unknown
+   * - ``signoff run signoff/dau.toml --only
+       lock,design,bench,coverage,mutants``
+     - 5 passed: bench 15 of 15, coverage 8 of 8, mutants 2 of 2
+   * - mutants drawn in all modules and in control logic
+     - 28 of 32 and 20 of 20 caught, 2 equivalent, survivors 6 and 13 as
+       before (Testbench, "Surviving mutants")
+
+With the ``hash_done`` term taken out of ``step_load``, seed 1 of the hash
+unit bench stops with ``BENCH FAIL watchdog after 200000 cycles``, so the
+bench sees a lost load of these registers.
+
+The gating was measured in the hash unit bench. A module bound to every
+``dau_icg`` counted the cycles in which the unit's clock reached it with
+``busy`` high and the gate's enable high. Each count was multiplied by the
+flops behind the gate (from Yosys as above, plus the 32 of ``constant_q``,
+which Yosys keeps as the register of the constant ROM), and the root-clock
+flops count in every such cycle. The counting module is not kept in this
+repository.
+
+.. list-table:: Hash unit registers clocked a busy cycle (unit bench)
+   :header-rows: 1
+
+   * - Seed
+     - ``1abd834``
+     - Trial A2c
+   * - 1
+     - 427.5
+     - 387.6
+   * - 2
+     - 427.2
+     - 387.2
+   * - 3
+     - 427.4
+     - 387.4
+
+In seed 1, ``u_take_icg`` is open in 13.8% of the 14,532 busy cycles,
+``u_step_icg`` in 3.7% and ``u_word_icg`` in 53.7%.
+
+Synthesis alone was run (``make synth engine-depth`` on three CPUs, run
+A2c-s). The synthesis-order record gives run ``K-base`` on the same RTL
+apart from this change.
+
+.. list-table:: Synthesis of trial A2c
+   :header-rows: 1
+
+   * - Figure
+     - Run K-base
+     - Run A2c-s
+   * - engine cells
+     - 6,665
+     - 6,685
+   * - deepest path into ``sum_q``, ``e``, ``a`` (ns)
+     - 4.491, 4.240, 4.405
+     - 4.589, 4.266, 4.344
+   * - design logic cells
+     - 33,522
+     - 33,450
+   * - design area (um2)
+     - 898,628
+     - 897,924
+   * - clock gates in the hash unit
+     - 55 (RTL)
+     - 56
+
+.. code-block:: text
+
+   engine_depth: u_hash/u_sha256 (dau_sha256$dau_top.u_hash.u_sha256) 6685 cells
+   engine_depth: sum_q 32 registers, deepest 4.589 ns (u_hash/u_sha256/consume$_DFF_PN0_/Q to u_hash/u_sha256/sum_q[31]$_DFF_P_/D)
+   engine_depth: e     32 registers, deepest 4.266 ns (u_hash/u_sha256/e[1]$_DFF_P_/Q to u_hash/u_sha256/e[31]$_DFF_P_/D)
+   engine_depth: a     32 registers, deepest 4.344 ns (u_hash/u_sha256/e[1]$_DFF_P_/Q to u_hash/u_sha256/a[31]$_DFF_P_/D)
+
+The engine's round paths stay within 0.1 ns of run K-base, so the kept
+adders hold the engine's mapping through this edit. Yosys's ``stat`` gives
+37,067 cells in all. The 56 gates are counted in the synthesized hierarchy,
+since the tree stage that prints them was not run, and the 55 of
+``1abd834`` in its RTL. Seven groups of eight hold 56 gates, the most that
+the tree script of release 1.1 took under one root gate with its
+registers, so the second level of group buffers is not needed there yet.
+
+The trial's RTL change is kept as ``runs/trial_a2c.patch`` (``git diff``
+of the three RTL files against commit ``1abd834``, which has the RTL of
+release 1.3; ``git apply runs/trial_a2c.patch`` restores it). It is not
+merged, so release 1.3 does not contain it. The flow now fixes the frozen
+outline (``runs/outline.rst``), so the 0.08% smaller synthesized area no
+longer moves the die.
