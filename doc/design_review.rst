@@ -6,7 +6,7 @@ working concrete cases through it and recomputing its budgets. Findings R1
 to R9 came from that review and P1 to P6 from a second reading of the plan
 against :doc:`interface`. Each fix is already part of the specification.
 The last column names the test or run that covers the finding, and the
-results measured so far follow the table. P7, P8 and P12 were found by the runs.
+results measured so far follow the table. P7, P8, P12 and P13 were found by the runs.
 
 .. list-table::
    :header-rows: 1
@@ -176,9 +176,13 @@ results measured so far follow the table. P7, P8 and P12 were found by the runs.
      - Sequencer wait gating with the done pulse held on the trunk clock,
        read-data and event-register leaf gates, a clock buffer at each pin
        and a ``buf_2``/``buf_4`` tree (:doc:`specification`, clock gating).
-       The hash unit's own round registers are unchanged.
+       From release 1.3 the SHA-256 engine runs two rounds every three core
+       cycles (``dbe5f04``), so its round gates open at two thirds of the
+       rate; each round stays a one-cycle path, with no timing exception.
      - Power checks of run B, ``runs/power.rst``; ``scripts/power_ratio.py``
-       in ``make signoff``. Still a miss at 42.95%.
+       in ``make signoff``; the round-gate assertion of the hash unit bench
+       (:doc:`testbench`, hash unit bench) and ``runs/hash_pace.rst`` for
+       the latencies.
    * - P10
      - minor
      - The flow's placement estimate read 0.44 ns better than sign-off on
@@ -219,6 +223,20 @@ results measured so far follow the table. P7, P8 and P12 were found by the runs.
      - ``runs/clock_tree.rst`` (trials T-a to T-g at the tree stage), runs
        T1, T2, R12 and R13 (``runs/signoff_T1.rst``, ``runs/signoff_T2.rst``,
        ``runs/signoff_R12.rst``, ``runs/signoff_R13.rst``).
+   * - P13
+     - serious
+     - The SHA-256 engine's round paths came out of synthesis between 5.0
+       and 7.5 ns at the slow corner before wiring, with the same RTL in the
+       engine and an edit elsewhere, or with a small edit in the engine
+       itself. The round is a one-cycle path at 7.3 ns, and the deep
+       mappings read -0.70 ns before the ECO stage (trial A2) and entered
+       the tree stage's repair at -1.93 ns (a trial of ``dbe5f04``).
+     - Each of the round's five carry-propagate adds is a ``dau_add32``
+       module, which synthesis keeps (``c8c3b84``), and Yosys's name
+       counter starts at a fixed ten-digit value (``flow/config.mk``).
+       ``make engine-depth`` reports the engine's cells and deepest round
+       paths after synthesis.
+     - ``runs/synth_order.rst`` (runs ``K-*``), run V13 and the release run.
 
 Results so far
 --------------
