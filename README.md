@@ -137,6 +137,7 @@ Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make place`, `make cts`, `make route`, `make final`, `make eco` | the flow by stage, each from the saved database of the stage before |
 | `make views` | GDS, abstract LEF, final netlist, Liberty at the slow and fast corners, SPEF and SDC in `build/views/`, with the abstract and Liberty checks |
 | `make images`, `make integration DAU_RUN=...` | the layout pictures in `runs/`, and the integration figures in `doc/integration_figures.rst` |
+| `make engine-depth` | the SHA-256 engine's cells and deepest round paths after synthesis (slow corner, no wires; `runs/synth_order.rst`) |
 
 Three scripts serve the records without a make target:
 `scripts/tree_power.tcl` estimates power by group at the tree stage with the
@@ -149,7 +150,7 @@ that it changed (`runs/eco_stage.rst`); each names its inputs in its header.
 The flow runs on twelve threads. `doc/` holds the specification, interface,
 integration notes, views, power figures, testbench, design review and release notes;
 `runs/` holds the run table (`runs/README.rst`), the run records and the
-pictures; `views/` holds the committed hand-off views of release 1.2, built
-from the sources of commit `3fc1443` (runs T2L12 and R13 built the same
-files; release 1.1's are those of its build commit `d9dc36f`, release 1.0's
+pictures; `views/` holds the committed hand-off views of release 1.3, built
+from the sources of commit `33cb388` by run V13 (release 1.2's are those of
+its build commit `589a3b1`, release 1.1's those of `d9dc36f`, release 1.0's
 those of `9310043`), which sign-off compares with each rebuild.
