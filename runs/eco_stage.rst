@@ -450,3 +450,56 @@ Run T2L12's nine views, with their SHA-256 sums (the first five committed in ``v
     5f15d3837349f399e798a1803e4caa0a01373854d461e37e7bb282732b8f7a41  dau_top_fast.spef
     2b489c16d44ebed3111c2805685e98868319aa5c26f4ff54b2c4f0dc63757994  dau_top_slow.lib
     ea42e961e850bb297215d70dbf75ec58e6aa5a3c2e19f7800f8bbdc9e22a7abe  dau_top_slow.spef
+
+Release 1.3 (run V13)
+---------------------
+
+Release 1.3 runs the SHA-256 round at two rounds every three cycles and
+keeps the round's adders as modules of their own, so the round paths leave
+synthesis 0.5 to 1.1 ns shorter (``runs/synth_order.rst``). The ECO stage
+is unchanged. Run V13 is the flow of commit ``33cb388`` on twelve threads,
+and ``scripts/eco_report.tcl`` read its entry on sign-off's extraction of
+the routed design and the cells that the stage changed:
+
+.. list-table:: The ECO stage's entry and changes, release 1.2 against run V13
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (runs T2L12, R13)
+     - Run V13
+   * - setup at entry (ns), TNS (ns), endpoints
+     - -0.254, -4.376, 39
+     - -0.329, -3.798, 47
+   * - hold at entry (ns), TNS (ns), endpoints
+     - -0.106, -0.557, 21
+     - +0.015, 0.000, 0
+   * - worst setup endpoints at entry
+     - ``u_hash/u_sha256/e[31]``, ``word_q``
+     - ``u_mont/op_flag``, ``u_mont/reduce``, ``u_mont/u_acc``
+   * - cells added, resized, removed
+     - 170, 82, 0
+     - 187, 26, 0
+   * - the stage's own estimate at its end, setup / hold (ns)
+     - +0.087 / +0.051
+     - +0.111 / +0.051
+   * - sign-off, setup / hold (ns)
+     - +0.067 / +0.028
+     - +0.133 / +0.038
+   * - worst setup endpoint at sign-off
+     - ``word_q[30]``
+     - ``u_mont/u_acc/carry[11]``, then ``a[31]`` at +0.163
+
+The hash round no longer sets the margin. The worst entry endpoints are now
+the array controller's flags (``op_flag`` and ``reduce``), which the stage
+mended by two skew buffers each in round 2 of its register skew, and the
+worst endpoint at sign-off is the array's carry path. The design enters with
+no hold miss, and the hold that the stage mends is its own: the branch skew
+of pass 1 put 71 buffers behind 19 gates (14 of them the hash unit's V
+register gates), after which hold read -0.096 ns, and hold repair added 91
+buffers in two rounds. Most of the other 187 added cells are the four
+register skew buffers, ten slew and capacitance buffers, two split clock
+drivers and the delay cells in front of five scan inputs, and the 26
+resized cells include three clock drivers sized up to ``buf_16`` (the
+stage's log in run V13). Sign-off read +0.133 ns setup and
++0.038 ns hold (``signoff run --only parasitics,slack,clocks,electrical``
+on run V13's final database, all four passed), both above release 1.2's.
