@@ -494,7 +494,7 @@ the array controller's flags (``op_flag`` and ``reduce``), which the stage
 mended by two skew buffers each in round 2 of its register skew, and the
 worst endpoint at sign-off is the array's carry path. The design enters with
 no hold miss, and the hold that the stage mends is its own: the branch skew
-of pass 1 put 71 buffers behind 19 gates (14 of them the hash unit's V
+of pass 1 put 71 buffers behind 19 gates (15 of them the hash unit's V
 register gates), after which hold read -0.096 ns, and hold repair added 91
 buffers in two rounds. Most of the other 187 added cells are the four
 register skew buffers, ten slew and capacitance buffers, two split clock
