@@ -492,6 +492,42 @@ committed; later runs name a commit.
      - -
      - -
      - -
+   * - P1
+     - ad5f9d6, one round every two cycles (trial, eight threads)
+     - clock tree; stopped when the bench's ``errors`` run failed on that RTL (``runs/hash_pace.rst``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - P2
+     - dbe5f04, engine mapped flat (trial, eight threads)
+     - clock tree; stopped in repair at -1.51 ns, the round's adders mapped deep (``runs/synth_order.rst``)
+     - -1.93 (1)
+     - -171.4 (1)
+     - -
+     - -
+     - -
+     - -
+   * - V13 routed
+     - c8c3b84 (two rounds every three cycles, round adders kept), flow of 33cb388
+     - detailed route, power before the ECO stage (``runs/power.rst``)
+     - -0.329 (8)
+     - -3.80 (8)
+     - +0.015 (8)
+     - 0 (4)
+     - 0 (6)
+     - -
+   * - V13 final
+     - as V13 routed
+     - ECO stage, views (committed), sign-off's parasitics, slack, clocks and electrical checks (``runs/eco_stage.rst``)
+     - +0.133 (7)
+     - 0 (7)
+     - +0.038 (7)
+     - -
+     - -
+     - -
    * - s3-a
      - 19:55, speed script, 33,865 cells
      - placement (own folder)
@@ -594,3 +630,4 @@ Records
    signoff_R13
    hash_pace
    synth_order
+   outline
