@@ -503,9 +503,9 @@ committed; later runs name a commit.
      - -
    * - P2
      - dbe5f04, engine mapped flat (trial, eight threads)
-     - clock tree; stopped in repair at -1.51 ns, the round's adders mapped deep (``runs/synth_order.rst``)
-     - -1.93 (1)
-     - -171.4 (1)
+     - clock tree; repair entered at -1.93 ns and was stopped at -1.51 ns, the round's adders mapped deep (``runs/synth_order.rst``)
+     - -
+     - -
      - -
      - -
      - -
