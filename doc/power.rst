@@ -3,9 +3,8 @@ Power
 
 The block draws about 48 mW at 137 MHz under full load, of which 15 mW is
 in the six SRAMs. Its standard cells draw 2.8% of their full-load power
-while locked and idle, and 40.9% while hashing alone, against the
-specification's 14% and 40%. The hashing figure is a miss by 0.9 points,
-and the reasons are given below.
+while locked and idle, and 34.1% while hashing alone, against the
+specification's 14% and 40%.
 
 All figures on this page are from the sign-off command's power check at
 its power corner (typical, 1.20 V, 25 C) with parasitics extracted from the
@@ -15,15 +14,13 @@ each window, annotated on every pin; glitches are left out, since that
 simulation has no cell delays. ``scripts/power_ratio.py`` starts one power
 run a window on the final database (``build/power-WINDOW/``).
 
-The figures of release 1.2 are from the final database of run R13, the
-clean ``make signoff`` of commit ``589a3b1`` (``runs/signoff_R13.rst``).
-Release 1.0's figures, from run H (commit ``9310043``), stand beside them.
-The releases have the same RTL, outline and testbench. Release 1.1 and
-later build the clock tree from the floorplan (``runs/clock_tree.rst``).
-Release 1.2 differs from release 1.1 only in the ECO stage, which sizes
-one leaf clock buffer down and repairs timing from there. Every unit and
-group figure on this page is within 0.001 mW of release 1.1's (run R12),
-and the hashing share is 40.90% against 40.91%.
+The figures of release 1.3 are from the final database of run V13, the
+flow whose views release 1.3 carries (``runs/power.rst``), and release
+1.2's, from run R13 (commit ``589a3b1``), stand beside them. Release 1.3
+runs the SHA-256 engine at two rounds every three core cycles in place of
+one a cycle, which makes the hash window 28% longer (349.7 against
+272.6 us) and its power 17% lower. The outline, the clock tree design and
+the testbench are those of release 1.2.
 
 Ratios
 ------
@@ -32,43 +29,43 @@ Ratios
    :header-rows: 1
 
    * - Window
+     - Standard cells, 1.3 (mW)
      - Standard cells, 1.2 (mW)
-     - Standard cells, 1.0 (mW)
-     - SRAMs (mW)
+     - SRAMs, 1.3 (mW)
+     - Share of full load, 1.3
      - Share of full load, 1.2
-     - Share of full load, 1.0
      - Limit
    * - ``workload``
+     - 33.16
      - 33.19
-     - 35.51
-     - 15.04
+     - 15.03
      - 100%
      - 100%
      -
    * - ``idle``
+     - 0.94
      - 0.93
-     - 1.36
      - 0.00
+     - 2.85%
      - 2.81%
-     - 3.82%
      - at most 14%
    * - ``hash``
+     - 11.30
      - 13.57
-     - 15.37
-     - 0.17
+     - 0.13
+     - 34.08%
      - 40.90%
-     - 43.29%
      - at most 40%
 
 The ratios count standard-cell power, leakage included, on both sides; the
 SRAMs' own power is left out, since the targets are standard-cell power
 (:doc:`specification`, "Clock gating and power"). The SRAMs draw the same
-in both releases.
+in both releases at full load.
 
 By group
 --------
 
-.. list-table:: Standard cells by group, mW, release 1.2 (release 1.0 in parentheses)
+.. list-table:: Standard cells by group, mW, release 1.3 (release 1.2 in parentheses)
    :header-rows: 1
 
    * - Group
@@ -76,40 +73,41 @@ By group
      - ``idle``
      - ``hash``
    * - clock-tree buffers
-     - 6.08 (8.15)
-     - 0.73 (1.15)
-     - 2.97 (4.68)
+     - 6.04 (6.08)
+     - 0.74 (0.73)
+     - 2.65 (2.97)
    * - clock gates
-     - 0.20 (0.27)
+     - 0.20 (0.20)
      - 0.03 (0.03)
-     - 0.20 (0.22)
+     - 0.20 (0.20)
    * - flip-flops
-     - 14.77 (14.78)
+     - 14.75 (14.77)
      - 0.16 (0.16)
-     - 6.57 (6.58)
+     - 5.45 (6.57)
    * - combinational logic
-     - 12.13 (12.30)
+     - 12.16 (12.13)
      - 0.00 (0.00)
-     - 3.83 (3.89)
+     - 2.99 (3.83)
    * - leakage
      - 0.01 (0.01)
      - 0.01 (0.01)
      - 0.01 (0.01)
    * - SRAM macros (not in the ratios)
-     - 15.04 (15.04)
+     - 15.03 (15.04)
      - 0.00 (0.00)
-     - 0.17 (0.17)
+     - 0.13 (0.17)
 
-The designed tree took 2.07 mW out of full load, 0.42 mW out of idle and
-1.71 mW out of the hash window. The registers and the logic draw what they
-drew in release 1.0. Leakage is 0.010 mW at the typical corner and
-0.044 mW at the slow corner (1.08 V, 125 C), of which 0.002 mW is in the
-SRAMs (``scripts/leakage.tcl`` on the same final database).
+In the hash window the flip-flops, the logic and the trees under the
+engine's gates draw less, because the engine's round registers load at two
+thirds of the rate. The other windows are within 0.05 mW of release 1.2.
+Leakage is 0.010 mW at the typical corner. The leakage at the slow corner
+(1.08 V, 125 C), 0.044 mW in release 1.2 (``scripts/leakage.tcl``), was not
+measured again for release 1.3.
 
 By unit
 -------
 
-.. list-table:: Standard cells and SRAMs by unit, mW, release 1.2 (release 1.0 in parentheses)
+.. list-table:: Standard cells and SRAMs by unit, mW, release 1.3 (release 1.2 in parentheses)
    :header-rows: 1
 
    * - Unit
@@ -117,37 +115,37 @@ By unit
      - ``idle``
      - ``hash``
    * - Montgomery array (``u_mont``)
-     - 25.52 (26.92)
+     - 25.46 (25.52)
      - 0.00 (0.00)
-     - 0.44 (0.54)
+     - 0.35 (0.44)
    * - SRAM wrappers with their SRAMs (``u_mem_*``)
-     - 18.01 (18.22)
+     - 18.02 (18.01)
      - 0.00 (0.00)
-     - 0.26 (0.25)
+     - 0.21 (0.26)
    * - SHA-256 and Hash_DRBG (``u_hash``)
-     - 0.03 (0.10)
-     - 0.00 (0.06)
-     - 11.31 (12.53)
-   * - top-level repair buffers and wiring (``top``)
-     - 2.69 (2.76)
+     - 0.02 (0.03)
      - 0.00 (0.00)
-     - 0.16 (0.18)
+     - 9.24 (11.31)
+   * - top-level repair buffers and wiring (``top``)
+     - 2.71 (2.69)
+     - 0.00 (0.00)
+     - 0.12 (0.16)
    * - shared clock trunk
-     - 1.01 (1.22)
-     - 0.57 (0.78)
-     - 0.70 (0.91)
+     - 1.02 (1.01)
+     - 0.62 (0.57)
+     - 0.73 (0.70)
    * - sequencer (``u_seq``)
-     - 0.53 (0.66)
+     - 0.57 (0.53)
      - 0.01 (0.01)
-     - 0.37 (0.45)
+     - 0.37 (0.37)
    * - mailbox (``u_mailbox``)
-     - 0.10 (0.26)
-     - 0.03 (0.14)
-     - 0.18 (0.32)
+     - 0.09 (0.10)
+     - 0.03 (0.03)
+     - 0.15 (0.18)
    * - debug domains, registers, APB filter, ring node, clocks and resets
-     - 0.34 (0.41)
-     - 0.31 (0.36)
-     - 0.32 (0.38)
+     - 0.30 (0.34)
+     - 0.27 (0.31)
+     - 0.28 (0.32)
 
 A clock-tree buffer is counted in the unit that holds 80% of the sinks below
 it, and in the shared trunk otherwise. The tables come from
@@ -157,29 +155,29 @@ check's per-instance results (``runs/power.rst`` gives the commands).
 Hashing
 -------
 
-The hash unit alone draws 34% of full load while it hashes. Its 256
-working variables are clocked in 78% of the window's cycles, its 191 word,
-constant and schedule-sum registers in 67%, and its 88 control registers
-on the unit's root gate in every cycle that the unit is busy: 497 of its
-clock pins toggle in a mean core cycle, for 205 registers that change
-value. In release 1.2 the unit's flip-flops draw 5.86 mW of the window,
-its logic 3.56 mW and the tree under its gates 1.76 mW. A register whose
-clock pin toggles draws about 6 uW at 137 MHz from the clock alone.
+The hash unit draws 28% of full load while it hashes (9.24 mW in release
+1.3, 11.31 mW in release 1.2). The SHA-256 engine now runs two rounds every
+three core cycles, so its working variables are clocked in 60% of the
+window's cycles (78% in release 1.2) and its word, constant and
+schedule-sum registers in 52% (67%), and 408 of the unit's clock pins
+toggle in a mean core cycle (497), for 163 registers that change value
+(205). Each hash takes as many register loads as before, spread over more
+cycles, so the window's energy is 3.95 uJ against 3.70 uJ, and its power
+is lower. A register whose clock pin toggles draws about 6 uW at 137 MHz
+from the clock alone.
 
-The hash unit is idle in the ``workload`` window, so the ratio falls only
-by what the hash window loses. A 40% figure needs 0.30 mW less in that
-window, and the 38% aim 0.96 mW less. The tree is no longer the lever,
-since what is left of it under the hash unit is mostly the register trees
-and the registers' own clock pins. What remains is in the hash unit
-itself: its control registers, which a leaf gate could hold while they do
-not change, and a round that moves fewer registers, for example working
-variables that stay in place and are addressed by a rotating pointer.
-Two such changes were tried on trial layouts and not merged. Control
-registers on leaf gates read 40.37% and working variables kept in place
-41.95%, both before the ECO stage, where release 1.1 reads 40.78%.
-Downsizing cells where setup slack allows was probed on release 1.1's
-final database and raises the share, since it saves more at full load.
-``runs/power.rst`` records every attempt with its figures.
+The cost is latency. A 512-bit block takes 106 core cycles in place of 75,
+and ``GET_CHALLENGE`` 1,305 to 1,311 cycles in place of 963 to 968
+(:doc:`interface`, command latency). One round every two cycles would have
+cut the share further, but ``GET_CHALLENGE`` then takes 1,657 cycles, and
+the testbench expects its response within 1,500.
+
+The unit's 86 control registers on its root gate are still clocked in
+every busy cycle, and their power per cycle does not change with the pace,
+so they now take a larger part of the window. Putting them on leaf gates
+(trial A2c in ``runs/power.rst``) cuts the hash unit's clocked registers
+by about 9% in the unit bench; it was checked in simulation and synthesis
+and is not part of release 1.3.
 
 Everything else that runs in the hash window was cut back at its cause: the
 sequencer's root gate is closed while a hash runs, the SRAM read-data
