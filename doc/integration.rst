@@ -36,11 +36,12 @@ outline, so you can plan the floorplan of your chip from it.
 The flow keeps this outline whatever the synthesized area is, and
 ``make outline`` reports the utilization that synthesis gives inside it,
 (standard-cell area + macro area) / core area with every flop counted as
-its scan flop. For the netlist of run R13 (release 1.2) this is 52.84%, with
-685,660 um2 of standard cells and 302,935 um2 of SRAMs. The step stops with
-an error when the standard cells need more than the placement density
-(``PLACE_DENSITY``, 0.60) of the core less the SRAMs and their 2 um halos.
-Run R13's cells need 44.31% of the 1,547,365 um2 that this leaves.
+its scan flop. For the netlist of release 1.3 (run R14) this is 52.80%,
+with 684,900 um2 of standard cells and 302,935 um2 of SRAMs (release 1.2:
+52.84%). The step stops with an error when the standard cells need more
+than the placement density (``PLACE_DENSITY``, 0.60) of the core less the
+SRAMs and their 2 um halos. Run R14's cells need 44.26% of the
+1,547,365 um2 that this leaves.
 
 Every signal pin is a single shape on the die edge. The pins on the west and
 east edges are on Metal3, and those on the north and south edges on Metal2.

@@ -1,9 +1,9 @@
-.. Generated from run R13, commit 589a3b1 by: DAU_RUN="run R13, commit 589a3b1" DAU_DB=build/flow/results/ihp-sg13g2/dau/eco/6_final.odb DAU_SPEF_DIR=build/flow/signoff-final/parasitics python3 scripts/integration_figures.py
+.. Generated from run R14, commit c1c7459 by: DAU_RUN="run R14, commit c1c7459" DAU_DB=/var/cache/dau-R14-build/flow/results/ihp-sg13g2/dau/eco/6_final.odb DAU_SPEF_DIR=/var/cache/dau-R14-build/flow/signoff-final/parasitics python3 scripts/integration_figures.py
 
 Outline
 ~~~~~~~
 
-.. list-table:: Outline (run R13, commit 589a3b1)
+.. list-table:: Outline (run R14, commit c1c7459)
    :header-rows: 1
 
    * - Item
@@ -27,7 +27,7 @@ Signal pins
 
 Positions run along the edge from its south or west end, measured at pin centres.
 
-.. list-table:: Signal pins by edge and layer, 745 in all (run R13, commit 589a3b1)
+.. list-table:: Signal pins by edge and layer, 745 in all (run R14, commit c1c7459)
    :header-rows: 1
 
    * - Edge
@@ -41,15 +41,15 @@ Positions run along the edge from its south or west end, measured at pin centres
      - Metal3
      - ``dapb_*``
      - 108
-     - 46.62
-     - 593.46
+     - 44.10
+     - 594.30
      - 0.84
    * - west
      - Metal3
      - ``mbox_*``
      - 68
-     - 354.06
-     - 585.90
+     - 359.94
+     - 592.62
      - 0.84
    * - north
      - Metal2
@@ -62,63 +62,63 @@ Positions run along the edge from its south or west end, measured at pin centres
      - Metal2
      - ``trng_*``
      - 34
-     - 122.40
-     - 254.88
+     - 124.32
+     - 257.76
      - 0.96
    * - east
      - Metal3
      - ``tapb_*``
      - 108
-     - 46.62
-     - 591.78
+     - 43.26
+     - 585.90
      - 0.84
    * - east
      - Metal3
      - ``dom_*``
      - 64
-     - 451.50
-     - 524.58
+     - 482.58
+     - 559.02
      - 0.84
    * - south
      - Metal2
      - ``scan_in*``, ``scan_out*``
      - 18
      - 2.40
-     - 435.36
-     - 0.96
-   * - south
-     - Metal2
-     - ``ring_in_*``, ``ring_out_*``
-     - 18
-     - 34.08
-     - 85.92
+     - 403.68
      - 0.96
    * - south
      - Metal2
      - ``core_clk``, ``ring_clk``
      - 2
-     - 63.84
+     - 68.64
+     - 115.68
+     - 47.04
+   * - south
+     - Metal2
+     - ``ring_in_*``, ``ring_out_*``
+     - 18
      - 90.72
-     - 26.88
+     - 139.68
+     - 0.96
    * - south
      - Metal2
      - ``core_rst_n``, ``ring_rst_n``
      - 2
-     - 91.68
-     - 92.64
-     - 0.96
+     - 102.24
+     - 118.56
+     - 16.32
    * - south
      - Metal2
      - ``test_mode``, ``scan_en``
      - 2
-     - 93.60
-     - 96.48
-     - 2.88
+     - 104.16
+     - 106.08
+     - 1.92
 
 Supply pins
 ~~~~~~~~~~~
 
-.. list-table:: Supply straps over the full die height (run R13, commit 589a3b1)
+.. list-table:: Supply straps over the full die height (run R14, commit c1c7459)
    :header-rows: 1
 
    * - Net
@@ -148,7 +148,7 @@ Clock insertion
 
 Arrivals are in ``func`` mode, counted from the clock pin with no driving cell on it, and taken midway between the early and the late arrival (5% derates) at each register's clock pin. Port registers are those that launch or capture a path from or to a data port, and their spread is given against the mean.
 
-.. list-table:: Clock insertion at the registers, ns (run R13, commit 589a3b1)
+.. list-table:: Clock insertion at the registers, ns (run R14, commit c1c7459)
    :header-rows: 1
 
    * - Clock
@@ -161,54 +161,54 @@ Arrivals are in ``func`` mode, counted from the clock pin with no driving cell o
      - Port registers
    * - ``core_clk``
      - slow (1.08 V, 125 C)
-     - 5,389
-     - 1.151
-     - 2.175
-     - 2.901
-     - 1.751
-     - 844, -0.322 to -0.019
+     - 5,390
+     - 1.164
+     - 2.161
+     - 3.009
+     - 1.845
+     - 844, -0.316 to -0.007
    * - ``core_clk``
      - typical (1.20 V, 25 C)
-     - 5,389
-     - 0.739
-     - 1.383
-     - 1.827
-     - 1.088
-     - 844, -0.201 to -0.012
+     - 5,390
+     - 0.743
+     - 1.374
+     - 1.890
+     - 1.146
+     - 844, -0.181 to +0.008
    * - ``core_clk``
      - fast (1.32 V, -40 C)
-     - 5,389
-     - 0.513
-     - 0.931
-     - 1.233
-     - 0.721
-     - 844, -0.134 to -0.009
+     - 5,390
+     - 0.511
+     - 0.925
+     - 1.268
+     - 0.756
+     - 844, -0.125 to +0.015
    * - ``ring_clk``
      - slow (1.08 V, 125 C)
      - 64
-     - 0.749
-     - 0.873
-     - 0.919
-     - 0.171
-     - 33, -0.120 to +0.047
+     - 0.698
+     - 0.870
+     - 0.920
+     - 0.222
+     - 33, -0.166 to +0.050
    * - ``ring_clk``
      - typical (1.20 V, 25 C)
      - 64
-     - 0.471
-     - 0.550
-     - 0.579
-     - 0.109
-     - 33, -0.077 to +0.029
+     - 0.439
+     - 0.546
+     - 0.578
+     - 0.139
+     - 33, -0.104 to +0.032
    * - ``ring_clk``
      - fast (1.32 V, -40 C)
      - 64
-     - 0.322
-     - 0.372
-     - 0.391
-     - 0.069
-     - 33, -0.049 to +0.018
+     - 0.302
+     - 0.369
+     - 0.389
+     - 0.087
+     - 33, -0.065 to +0.020
 
-.. list-table:: SRAM clock pins (A_CLK), arrival and, in brackets, lead on the mean register arrival, ns (run R13, commit 589a3b1)
+.. list-table:: SRAM clock pins (A_CLK), arrival and, in brackets, lead on the mean register arrival, ns (run R14, commit c1c7459)
    :header-rows: 1
 
    * - SRAM
@@ -216,34 +216,34 @@ Arrivals are in ``func`` mode, counted from the clock pin with no driving cell o
      - typical
      - fast
    * - ``u_mem_n``
-     - 1.869 (0.306)
-     - 1.208 (0.174)
-     - 0.828 (0.103)
+     - 1.845 (0.317)
+     - 1.193 (0.181)
+     - 0.818 (0.107)
    * - ``u_mem_r2``
-     - 1.873 (0.302)
-     - 1.212 (0.171)
-     - 0.832 (0.098)
+     - 1.907 (0.255)
+     - 1.232 (0.142)
+     - 0.846 (0.079)
    * - ``u_mem_s``
-     - 1.898 (0.278)
-     - 1.227 (0.156)
-     - 0.842 (0.088)
+     - 1.905 (0.256)
+     - 1.231 (0.143)
+     - 0.845 (0.080)
    * - ``u_mem_t0``
-     - 1.597 (0.578)
-     - 1.028 (0.355)
-     - 0.704 (0.227)
+     - 1.593 (0.569)
+     - 1.028 (0.346)
+     - 0.703 (0.223)
    * - ``u_mem_t1``
-     - 1.591 (0.585)
-     - 1.022 (0.361)
-     - 0.698 (0.233)
+     - 1.592 (0.570)
+     - 1.027 (0.347)
+     - 0.702 (0.224)
    * - ``u_mem_x``
-     - 1.869 (0.306)
-     - 1.208 (0.175)
-     - 0.829 (0.102)
+     - 1.828 (0.333)
+     - 1.180 (0.193)
+     - 0.809 (0.116)
 
 Scan chains
 ~~~~~~~~~~~
 
-.. list-table:: Scan chains as stitched, 5,449 flops of 5,449 scan flops (run R13, commit 589a3b1)
+.. list-table:: Scan chains as stitched, 5,450 flops of 5,450 scan flops (run R14, commit c1c7459)
    :header-rows: 1
 
    * - Chain
@@ -264,21 +264,21 @@ Scan chains
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``core_clk``
-     - 673
+     - 674
      - ``scan_en``, ``test_mode``
      - no
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``core_clk``
-     - 674
+     - 673
      - ``scan_en``, ``test_mode``
      - no
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``core_clk``
-     - 673
+     - 674
      - ``scan_en``, ``test_mode``
      - no
    * - 4
