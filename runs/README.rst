@@ -528,6 +528,15 @@ committed; later runs name a commit.
      - -
      - -
      - -
+   * - R14 final
+     - c8c3b84, ``make signoff`` of c1c7459 (release 1.3)
+     - full flow, ECO stage, views, full sign-off and ``--release``, SIGNOFF PASS and all own checks pass (``runs/signoff_R14.rst``); the same databases and views as V13
+     - +0.133 (7)
+     - 0 (7)
+     - +0.038 (7)
+     - 0 (4)
+     - 0 (6)
+     - -
    * - s3-a
      - 19:55, speed script, 33,865 cells
      - placement (own folder)
@@ -589,7 +598,7 @@ stage and sign-off in ``signoff``. Run e3-j and the trials of the tree's
 buffers are recorded in ``useful_skew``, and run e3-k in
 ``signoff_clean``.
 
-The pictures are from run R13, release 1.2 (the commands of ``make images``
+The pictures are from run R14, release 1.3 (the commands of ``make images``
 on its databases): the placed picture (``dau_placed.png``) after placement,
 which is the placement of runs D, F, H, T2, R12 and R13 (run R12's picture
 has the same pixels as run H's, so the file was kept), the routed picture
@@ -628,6 +637,7 @@ Records
    signoff_T2
    signoff_R12
    signoff_R13
+   signoff_R14
    hash_pace
    synth_order
    outline
