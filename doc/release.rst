@@ -5,6 +5,48 @@ Each release is named by the commit that it is built from and the commit
 that records its sign-off run. Release 1.0 can still be built from its own
 commit.
 
+Release 1.3
+-----------
+
+Release 1.3 of ``dau_top`` is built from commit ``c1c7459`` and recorded by
+commit ``ad8a344``. The SHA-256 engine runs two rounds every three core
+cycles (``dbe5f04``), its five round adders are ``dau_add32`` modules kept
+through synthesis (``c8c3b84``), the flow holds the frozen outline
+(``flow/outline.tcl``) and the tree script can add a level of group
+buffers under a crowded root gate. Macros, modes, limits and the locked
+testbench are unchanged. The views are built from the sources of commit
+``33cb388``. Run R14 made the figures (``runs/signoff_R14.rst``).
+
+``make signoff`` ended in **SIGNOFF PASS** with 30 checks and every own
+check passing, and ``--release`` in **SIGNOFF PASS** with 31. Setup is
++0.133 ns at the slow corner and hold +0.038 ns at the fast corner, in both
+modes; hashing power is 34.08% and idle power 2.85% of full load; IR drop
+0.12% on VDD and 0.14% on VSS. No item stays pending.
+
+Views (SHA-256, runs V13 and R14):
+
+.. code-block:: text
+
+   6e432ae135500b9dd45044bd9eca160ca7a846147d71c4e8ae6e587a46eeadc1  dau_func.sdc
+   17f0be0752ed0593971ed333cd142361e34318a7fe95859bef8578403465ceaa  dau_shift.sdc
+   91a3574b17c877c452e3dd7ec266b22ae706b00a0ee5a2b71089bb9925786a11  dau_top.gds
+   9a3948d47de5ae2b9e6dfa1f1de7cfd2fcfdb5de2b4e376695f1576e1b44657a  dau_top.lef
+   d13658d3f8ac6076f1ca2216fa7543484f1f9a7b13f0c62fc8a4e09b1983909e  dau_top.v
+   38b79caad4dbbb2a4fb75beb45271c235eec8b417be0460339371eaa250609a1  dau_top_fast.lib
+   235f33e4e2afdd2312e9249b41b4bab0e5245b30574a60d7adc7122d692e4758  dau_top_fast.spef
+   0814987146108d0e70c855f5a45742c40b8d143326903c770d2032d6d70e525b  dau_top_slow.lib
+   1b854f386942f19091c627dd02a0297301eecf93202df311c9d555e7e8ba834c  dau_top_slow.spef
+
+The timing models change with the netlist: a chip must run its timing
+again with them. The ``core_clk`` mean insertion at the registers is
+2.161 ns at the slow corner (release 1.2: 2.175 ns).
+
+Known weaknesses: the hash latencies grew by about 35%
+(:doc:`interface`); the engine's logic outside its adders still maps
+differently with unrelated edits, within 0.04 ns of depth; trial A2c is not
+in the release; the weaknesses of release 1.2 below on DRC coverage, static
+IR drop, glitch-free power and mutants 6 and 13 still hold.
+
 Release 1.2
 -----------
 

@@ -12,86 +12,67 @@ ring runs at 50 MHz, asynchronous to it.
 
 ![Cells of the final layout by unit, with the six SRAMs (run R13)](runs/dau_units.png)
 
-**Status: signed off (SIGNOFF PASS), release 1.2, with one specification
-target missed.** Release 1.2 builds the `core_clk` tree from the floorplan
-(`flow/clock_tree.tcl`: a trunk from the south pin to the band's centre, a
-balanced spine, gates at their loads with drivers, register trees grouped by
-eight; `runs/clock_tree.rst`), and its ECO stage sizes a leaf clock driver
-down where a register needs less than one skew buffer
-(`runs/eco_stage.rst`). Run R13, `make signoff` from a clean checkout of
-commit `589a3b1` (`runs/signoff_R13.rst`), ended in **SIGNOFF PASS** with
-30 checks passed, in both modes, at every corner, in the frozen outline, and
-`signoff run signoff/dau.toml --release` after it in **SIGNOFF PASS** with
-31 checks passed (release 1.2: built from commit `589a3b1`, recorded by
-commit `a0f51f0`).
-Hashing power is 40.90% of full load against the specification's 40%: the
-project's own power check fails there, so `make signoff` exits with an
-error, and the miss stands in `signoff/pending`. Release notes:
+**Status: signed off (SIGNOFF PASS), release 1.3, every specification
+target met.** Release 1.3 runs the SHA-256 engine at two rounds every three
+core cycles, keeps the round's adders as modules through synthesis, and
+holds the frozen outline in the flow. Run R14, `make signoff` from a clean
+checkout of commit `c1c7459` (`runs/signoff_R14.rst`), ended in **SIGNOFF
+PASS** with 30 checks passed and every own check passing, and `signoff run
+signoff/dau.toml --release` after it in **SIGNOFF PASS** with 31 (release
+1.3: built from commit `c1c7459`, recorded by commit `ad8a344`). Hashing
+power is 34.08% of full load (limit 40%), idle 2.85%. Release notes:
 `doc/release.rst`.
 
-Releases 1.0 (built from commit `9310043`, recorded by commit `25caf6a`,
-run H) and 1.1 (built from commit `d9dc36f`, recorded by commit `89f8c13`,
-run R12) stay buildable from their commits; their figures are in
+Releases 1.0 (built from commit `9310043`, run H), 1.1 (`d9dc36f`, run R12)
+and 1.2 (`589a3b1`, run R13) stay buildable from their commits; their figures are in
 `doc/release.rst`.
 
 ## Targets and results
 
-Figures are from run R13 (release 1.2, commit `589a3b1`, clean `make signoff`,
-twelve threads) unless the source says otherwise. The figures of releases
-1.0 (run H) and 1.1 (run R12) are in `doc/release.rst`.
+Figures are from run R14 (release 1.3, commit `c1c7459`, clean `make signoff`,
+twelve threads) unless the source says otherwise. Earlier releases' figures
+are in `doc/release.rst`.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at the slow corner (func), signed off | 7.30 ns, setup slack >= 0 | +0.067 ns | sign-off `slack` |
-| Hold, every corner and mode | >= 0 | +0.028 ns (fast), +0.075 ns (typical), +0.132 ns (slow) | sign-off `slack` |
+| Core clock at the slow corner (func), signed off | 7.30 ns, setup slack >= 0 | +0.133 ns | sign-off `slack` |
+| Hold, every corner and mode | >= 0 | +0.038 ns (fast) | sign-off `slack` |
 | 3,072-bit multiply x elements | <= 38,800 | 12,405 x 3 = 37,215 | bench `workload` |
 | Processing elements | 3 to 6 | 3 | bench `workload` |
 | Die outline, frozen | 1,993,000 to 1,994,000 um2 | 1,729.44 x 1,152.90 um, 1,993,871 um2 | sign-off `goals` |
 | Routing | Metal1 to Metal5, no overflow | global route 0 overflow, detailed route and ECO route 0 violations | flow logs, sign-off `routing` |
 | DRC (kit deck) | clean | pass (density and the SRAMs' insides are not checked by the deck) | sign-off `drc` |
-| LVS, antennas, IR drop (3% per rail) | pass | pass; IR drop 0.11% VDD, 0.12% VSS | sign-off `lvs`, `antenna`, `ir` |
+| LVS, antennas, IR drop (3% per rail) | pass | pass; IR drop 0.12% VDD, 0.14% VSS | sign-off `lvs`, `antenna`, `ir` |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | sign-off `electrical` |
 | Clock-pin slew at typical, port skew at port registers | <= 150 ps; 0.5 ns of the mean | pass; port registers -0.322 to -0.019 ns of the mean (slow) | sign-off `clocks`, `doc/integration_figures.rst` |
 | Lock time, `LOCK` message and ring | <= 3 cycles | 1 core cycle, 2 ring cycles | bench `locks` |
 | Lock time, `test_mode` and core reset | at once | 0 cycles | bench `locks` |
 | APB filter latency | <= 3 added cycles | 3, also from idle | bench `apb`, `idle` |
-| Idle power / full load | <= 14% | 2.81% | `scripts/power_ratio.py` on the final database |
-| Hashing power / full load | <= 40% | **40.90%**, a miss | `scripts/power_ratio.py` on the final database |
-| Flops behind clock gates | >= 92% | 99.41% (5,421 of 5,453) | `scripts/flop_gating.sh`, final netlist |
+| Idle power / full load | <= 14% | 2.85% | `scripts/power_ratio.py` on the final database |
+| Hashing power / full load | <= 40% | 34.08% | `scripts/power_ratio.py` on the final database |
+| Flops behind clock gates | >= 92% | 99.41% (5,422 of 5,454) | `scripts/flop_gating.sh`, final netlist |
 | No TopMetal2 shape, scan chains shift clean, no X after reset, floorplan | own checks | 0 shapes; 9 chains flushed, no enable rise on exit; 0 unknown outputs; floorplan passes | `scripts/check_topmetal2.py`, `scripts/run_scan_sim.sh`, `scripts/run_xcheck.sh`, `scripts/check_floorplan.tcl` |
 | Bench coverage | 90% lines and branches | pass | sign-off `coverage` |
 | Mutants caught | 85% of the draw, 70% of control | pass (survivors 6 and 13, `doc/testbench.rst`) | sign-off `mutants` |
-| Hand-off views rebuilt | equal to `views/` | pass; all nine views have the sums of `doc/release.rst` | sign-off `rebuilt`, `runs/signoff_R13.rst` |
-| Clock insertion, `core_clk` mean (an aim, not a limit) | about 2.5 ns | 2.18 ns slow, 1.38 ns typical | `doc/integration_figures.rst` |
+| Hand-off views rebuilt | equal to `views/` | pass; all nine views have the sums of `doc/release.rst` | sign-off `rebuilt`, `runs/signoff_R14.rst` |
+| Clock insertion, `core_clk` mean (an aim, not a limit) | about 2.5 ns | 2.16 ns slow, 1.37 ns typical | `doc/integration_figures.rst` |
 
 ## Closed and open
 
-Closed in run R13 (release 1.2): every check of the sign-off command (RTL,
-bench, coverage and mutants, synthesis against its netlist, placement and
-macros, power grid, IR drop, antennas, routing, DRC, LVS, crossings and
-constraints, setup and hold in both modes at every corner, clocks,
-electrical limits, the frozen outline, the planted faults and the rebuilt
-views), idle power and flop gating. Setup (+0.067 ns) and hold (+0.028 ns)
-are better than release 1.0's (+0.040 and +0.008 ns). Run R13 built the
-same databases as runs T2 and R12 from placement to the routed design, the
-same final database as run T2L12, and the same nine views.
+Closed in run R14 (release 1.3): every check of the sign-off command and
+every own check, hashing power included (34.08% against 40%, the aim of
+38% met). Setup (+0.133 ns) and hold (+0.038 ns) are better than release
+1.2's (+0.067 and +0.028 ns). The cost is latency: a 512-bit block takes
+106 core cycles in place of 75, and `GET_CHALLENGE` 1,305 to 1,311 cycles
+in place of 963 to 968 (`doc/interface.rst`).
 
 Open:
 
-- hashing power, 40.90% against 40% (`signoff/pending`; release 1.0:
-  43.29%). The hash unit's round registers, their logic and the trees under
-  their gates draw about 11.3 of the hash window's 13.6 mW, and the hash
-  unit is idle in the full-load window, so only a cut in the hash unit
-  itself moves the ratio now. The three new attempts are recorded in
-  `runs/power.rst`: the designed tree (40.91%, release 1.1), and two RTL
-  trials measured before the ECO stage against release 1.1's 40.78% at the
-  same point, the hash unit's control registers on leaf gates (A2, 40.37%)
-  and working variables that stay in place (A3, 41.95%). Neither trial is
-  merged. After release 1.1, trial A2b (A2 with the engine's write
-  position gated too) read 40.14% before the ECO stage, on a die that the
-  flow sized below the frozen outline, and a probe of cell downsizing
-  raised the share, since it saves more at full load than in the hash
-  window.
+- Trial A2c, the hash unit's control registers on leaf gates at the new
+  pace (`runs/power.rst`, `runs/trial_a2c.patch`), is checked in simulation
+  and synthesis only and is not in the release.
+- The engine's logic outside its round adders still maps differently with
+  edits elsewhere, within 0.04 ns of depth (`runs/synth_order.rst`).
 
 Mutants 6 and 13 survive and cannot be seen at the ports
 (`doc/testbench.rst`).
@@ -104,8 +85,8 @@ The RTL is frozen at commit `c8c3b84` (files in `rtl/`, listed in
 at synthesis of run e3-k. The flow now holds this outline fixed
 (`flow/outline.tcl`) and reports the utilization that synthesis gives
 inside it, so an RTL change no longer moves the die. For the synthesized
-netlist of run R13 (release 1.2) it reports 52.84% utilization, and its
-standard cells take 44.31% of the core less the SRAMs and their halos,
+netlist of run R14 (release 1.3) it reports 52.80% utilization, and its
+standard cells take 44.26% of the core less the SRAMs and their halos,
 against a placement density of 60% at which the build stops
 (`runs/outline.rst`).
 
