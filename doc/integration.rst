@@ -302,8 +302,8 @@ without them does not report a violation.
 The block's static IR drop limit is 3% of the supply on each rail, measured
 from its TopMetal1 pins. This is the block's share of the chip's limit only.
 The drop in your grid down to those pins adds to it, so your budget must
-leave room for both. The worst static drop that sign-off measured in run R13
-(release 1.2) was 0.11% (1.26 mV) on VDD and 0.12% (1.42 mV) on VSS, with ideal supplies on
+leave room for both. The worst static drop that sign-off measured in run R14
+(release 1.3) was 0.12% (1.42 mV) on VDD and 0.14% (1.67 mV) on VSS, with ideal supplies on
 every TopMetal1 supply pin and the activity of the ``workload`` window.
 
 Hand-off views
@@ -311,15 +311,13 @@ Hand-off views
 
 ``make views`` builds the views from the final routed database into
 ``build/views/``. :doc:`views` describes how they are made and checked. The
-LEF, Liberty and SDC files of release 1.2 are those committed in ``views/``
-at its build commit ``589a3b1``: run R13, the clean ``make signoff`` of that
-commit, built them again byte for byte (``runs/signoff_R13.rst``), and
-:doc:`release` gives the SHA-256 sum of every view. The figures below come
-from run R13. The insertion is about half of release 1.0's, because
-releases 1.1 and 1.2 build the ``core_clk`` tree from the floorplan, so a
-chip that was balanced to release 1.0's models must be balanced again.
-Release 1.2's insertion is release 1.1's to within 0.007 ns at the port
-registers, and its timing models differ by the ECO stage's changes.
+LEF, Liberty and SDC files of release 1.3 are those committed in ``views/``
+at its build commit ``c1c7459``: run R14, the clean ``make signoff`` of that
+commit, built them again byte for byte (``runs/signoff_R14.rst``), and
+:doc:`release` gives the SHA-256 sum of every view. The figures in this
+document come from run R14. The insertion is about half of release 1.0's,
+because releases 1.1 to 1.3 build the ``core_clk`` tree from the floorplan,
+so a chip that was balanced to release 1.0's models must be balanced again.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ and cross-trigger gates per domain, and filters the debug APB bus that
 passes through it. The core clock is 137 MHz (7.30 ns) and the register
 ring runs at 50 MHz, asynchronous to it.
 
-![Cells of the final layout by unit, with the six SRAMs (run R13)](runs/dau_units.png)
+![Cells of the final layout by unit, with the six SRAMs (run R14)](runs/dau_units.png)
 
 **Status: signed off (SIGNOFF PASS), release 1.3, every specification
 target met.** Release 1.3 runs the SHA-256 engine at two rounds every three
