@@ -6,7 +6,7 @@ working concrete cases through it and recomputing its budgets. Findings R1
 to R9 came from that review and P1 to P6 from a second reading of the plan
 against :doc:`interface`. Each fix is already part of the specification.
 The last column names the test or run that covers the finding, and the
-results measured so far follow the table. P7, P8, P12 and P13 were found by the runs.
+results measured so far follow the table. P7, P8 and P12 to P14 were found by the runs.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +237,21 @@ results measured so far follow the table. P7, P8, P12 and P13 were found by the 
        ``make engine-depth`` reports the engine's cells and deepest round
        paths after synthesis.
      - ``runs/synth_order.rst`` (runs ``K-*``), run V13 and the release run.
+   * - P14
+     - serious
+     - Timed at 6.66 ns (a 150 MHz grade), release 1.3's global-route
+       database reads -1.03 ns. Synthesis maps each kept module on its own,
+       as if its inputs arrived at the clock edge, so wide adds come out as
+       chains (the round adder 3.9 ns in 15 levels), and ABC's target does
+       not change the mapping (7.30, 6.66 and 5.00 ns gave one netlist).
+       Inputs keep 2.6 ns of the period into clock-gate enables whose gates
+       sit at their registers.
+     - Not in a release. The trial in ``runs/grade_150.patch`` writes the
+       structure into the RTL (carry-save layers and prefix adders in the
+       array, the V update's operands a cycle ahead, the round adder as a
+       Sklansky tree of kept halves) and makes the ECO stage count the port
+       budgets again after it moves clocks. The grade stays open.
+     - ``runs/grade_150.rst`` (runs M0, S5, A1 and A2).
 
 Results so far
 --------------

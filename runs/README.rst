@@ -537,6 +537,51 @@ committed; later runs name a commit.
      - 0 (4)
      - 0 (6)
      - -
+   * - M0 global route
+     - c8c3b84, flow of c1c7459 with ``core_clk`` at 6.66 ns (150 MHz grade), eight threads
+     - global route (``runs/grade_150.rst``)
+     - -0.396 (10)
+     - -13.2 (10)
+     - -
+     - 0 (4)
+     - -
+     - -
+   * - M0 final
+     - as M0
+     - detailed route, ECO stage, sign-off's parasitics, slack, clocks and electrical checks at 6.66 ns (``runs/grade_150.rst``)
+     - +0.003 (7)
+     - 0 (7)
+     - +0.019 (7)
+     - 0 (4)
+     - 0 (6)
+     - -
+   * - A1 global route
+     - f24bc68, 1521b05 and 4664633 (trial, not on main; ``runs/grade_150.patch``), 6.66 ns, eight threads
+     - global route (``runs/grade_150.rst``)
+     - -0.349 (10)
+     - -2.24 (10)
+     - -
+     - 0 (4)
+     - -
+     - -
+   * - A1 final
+     - as A1
+     - detailed route, ECO stage, sign-off's parasitics, slack, clocks and electrical checks at 6.66 ns (``runs/grade_150.rst``)
+     - -0.104 (7)
+     - -0.109 (7)
+     - +0.036 (7)
+     - 0 (4)
+     - 0 (6)
+     - -
+   * - A2 final
+     - as A1, ECO stage counting the port budgets again (``runs/grade_150.patch``)
+     - ECO stage on A1's routed design, sign-off's parasitics, slack, clocks and electrical checks at 6.66 ns (``runs/grade_150.rst``)
+     - -0.103 (7)
+     - -0.108 (7)
+     - +0.033 (7)
+     - -
+     - -
+     - -
    * - s3-a
      - 19:55, speed script, 33,865 cells
      - placement (own folder)
@@ -590,6 +635,9 @@ repair.
 (9) ``constraints/dau_func.sdc`` at the slow corner with placement parasitics
 from the fitted wire values of ``flow/layer_rc.tcl``.
 
+(10) ``scripts/timing_classes.tcl`` on the global-route database with its
+route guides' parasitics, flow SDC, slow corner.
+
 Runs B and C are recorded in ``signoff_B``, ``power`` and ``parasitics``,
 and the ECO trials on run B's routed design and run D in ``eco_stage``.
 
@@ -641,3 +689,4 @@ Records
    hash_pace
    synth_order
    outline
+   grade_150

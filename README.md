@@ -23,6 +23,12 @@ signoff/dau.toml --release` after it in **SIGNOFF PASS** with 31 (release
 power is 34.08% of full load (limit 40%), idle 2.85%. Release notes:
 `doc/release.rst`.
 
+The 150 MHz grade (`core_clk` at 6.66 ns, everything else of the
+specification unchanged) is open: three attempts reached routing and
+sign-off's timing checks, and the best missed setup by 0.1 ns on an
+input's path to clock gates (see Open and `runs/grade_150.rst`). Main
+builds release 1.3 at 7.30 ns.
+
 Releases 1.0 (built from commit `9310043`, run H), 1.1 (`d9dc36f`, run R12)
 and 1.2 (`589a3b1`, run R13) stay buildable from their commits; their figures are in
 `doc/release.rst`.
@@ -73,6 +79,23 @@ Open:
   and synthesis only and is not in the release.
 - The engine's logic outside its round adders still maps differently with
   edits elsewhere, within 0.04 ns of depth (`runs/synth_order.rst`).
+- The 150 MHz grade (`core_clk` 6.66 ns). Its RTL, constraint and flow
+  changes are in `runs/grade_150.patch` (not on main). The attempts, each
+  routed and timed by sign-off's `parasitics`, `slack`, `clocks` and
+  `electrical` checks at 6.66 ns (`runs/grade_150.rst`):
+
+  | Attempt | Change | Best figure at sign-off | Limiting path |
+  |---|---|---|---|
+  | M0 | release 1.3's RTL and flow, period 6.66 ns | all four pass; setup +0.003 ns, hold +0.019 ns (below the grade's +0.03 ns) | column-carry loop, `u_mont/first_p[6]` to `u_mont/u_acc/carry[11]` |
+  | A1 | prefix and carry-save structures in the array, V update operands a cycle ahead, Sklansky round adder | setup -0.104 ns (2 endpoints), hold +0.036 ns; global route -0.349 ns with 17 endpoints (M0: -0.396 ns, 97) | `trng_valid` to the clock gates of C words 10 and 13 |
+  | A2 | A1, and the ECO stage counts the port budgets again after moving clocks | setup -0.103 ns (2 endpoints), hold +0.033 ns; the ECO stage now reads the path within 6 ps of sign-off | the same two clock gates, which repair does not take as endpoints |
+
+  What limits the grade is the input budget into clock-gate enables: an
+  input keeps 2.6 ns of the period, the gate's clock arrives early, and the
+  enable net of a gate placed at its registers runs about 500 um from a
+  weak driver. No repair step mended it. The next attempt would take
+  `trng_valid` out of the C words' gate enables, or keep the enable logic
+  at the gates.
 
 Mutants 6 and 13 survive and cannot be seen at the ports
 (`doc/testbench.rst`).
