@@ -249,9 +249,10 @@ results measured so far follow the table. P7, P8 and P12 to P14 were found by th
      - Not in a release. The trial in ``runs/grade_150.patch`` writes the
        structure into the RTL (carry-save layers and prefix adders in the
        array, the V update's operands a cycle ahead, the round adder as a
-       Sklansky tree of kept halves) and makes the ECO stage count the port
-       budgets again after it moves clocks. The grade stays open.
-     - ``runs/grade_150.rst`` (runs M0, S5, A1 and A2).
+       Sklansky tree of kept halves), makes the ECO stage count the port
+       budgets again after it moves clocks, and drives short clock-gate
+       enables by a buffer beside their drivers. The grade stays open.
+     - ``runs/grade_150.rst`` (runs M0, S5 and A1 to A3).
 
 Results so far
 --------------

@@ -582,6 +582,15 @@ committed; later runs name a commit.
      - -
      - -
      - -
+   * - A3 final
+     - as A2, ECO stage driving short clock-gate enables (``runs/grade_150.patch``)
+     - ECO stage on A1's routed design, sign-off's parasitics, slack, clocks, electrical and antenna checks at 6.66 ns (``runs/grade_150.rst``)
+     - +0.091 (7)
+     - 0 (7)
+     - +0.033 (7)
+     - -
+     - -
+     - -
    * - s3-a
      - 19:55, speed script, 33,865 cells
      - placement (own folder)

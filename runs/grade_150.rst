@@ -144,8 +144,9 @@ entered on sign-off's extraction of the routed design at -0.271 ns of setup
 parasitics,slack,clocks,electrical`` on M0's final database, run M0-so)
 passed all four checks with +0.003 ns of setup at the slow corner, on the
 column-carry loop (``u_mont/first_p[6]`` to ``u_mont/u_acc/carry[11]``),
-and +0.019 ns of hold. Release 1.3's RTL therefore closes the grade, but
-with no margin, and below the 0.03 ns of hold that the grade asks for.
+and +0.019 ns of hold. Release 1.3's RTL therefore meets setup at 6.66 ns
+in these checks with no margin, and misses the grade's +0.03 ns of hold.
+The other checks of sign-off were not run on M0.
 
 Attempt A1: structure written into the RTL
 ------------------------------------------
@@ -288,8 +289,65 @@ flow results, eight threads); the stages before it are A1's.
 
 The stage now read the ``trng_valid`` path as sign-off does: -0.097 ns
 after its register skew, against -0.103 ns at sign-off (run A2-so). Its
-five repair rounds left it unchanged, because repair does not take a
-clock-gating check as an endpoint. Sign-off passed ``parasitics``,
+five repair rounds left the path unchanged. Whether ``repair_timing``
+takes a clock-gating check as an endpoint at all was not looked up; it
+changed no cell on this one. Sign-off passed ``parasitics``,
 ``clocks`` and ``electrical`` and failed ``slack`` on the same two
 endpoints (-0.103 and -0.005 ns), with hold at +0.033 ns. The stage added
 307 cells and resized 53.
+
+Attempt A3: the clock-gate enables driven
+-----------------------------------------
+
+Since repair left the gate enables alone, after its rounds the ECO stage
+now looks at the enable of every clock gate whose setup is below
+its target (0.08 ns) and puts a ``buf_8`` beside the enable's driver, which
+then drives the long net to the gate. Run A3 is the ECO stage of A2 with
+this step, on A1's routed design again (eight threads); the patch's
+``flow/eco.tcl`` is the one that A3 ran, with one comment reworded since. It drove the
+enables of the gates of C words 10 and 13, and ended with its own estimate
+at +0.081 ns of setup and +0.051 ns of hold.
+
+Sign-off on A3's final database (``signoff run --only
+parasitics,slack,clocks,electrical,antenna``, run A3-so) passed all five
+checks:
+
+.. list-table:: Sign-off's timing at 6.66 ns, runs A1 to A3 (slow corner setup, fast corner hold)
+   :header-rows: 1
+
+   * - Figure
+     - A1
+     - A2
+     - A3
+   * - setup (ns)
+     - -0.104
+     - -0.103
+     - +0.091
+   * - hold (ns)
+     - +0.036
+     - +0.033
+     - +0.033
+   * - ECO stage: entry setup (ns), cells added, resized
+     - -0.606, 314, 35
+     - -0.606, 307, 53
+     - -0.606, 309, 53
+
+A3 meets the grade's setup, with +0.091 ns against the aim of +0.05 ns,
+and the grade's hold of at least +0.03 ns, in these five checks. It misses the two aims for
+the ECO stage: the routed design enters at -0.606 ns (aim -0.15 ns, on the
+sequencer's 16-bit ``mismatch`` compare, which the stage's register skew
+mends), and the stage adds 309 cells and resizes 53, against release 1.3's
+187 and 26.
+
+Where the grade stands
+----------------------
+
+The grade is not signed off. A3 is a trial: its ECO stage ran on a copy of
+A1's routed design, its views were not built, and no ``make signoff`` of a
+commit holding ``runs/grade_150.patch`` has been run. To release the grade,
+apply the patch, build the views from a run of that commit, commit them,
+and run ``make signoff`` from a clean checkout, then ``--record`` and
+``--release``. Two aims of the grade stay open whatever that run gives: the
+routed design's entry into the ECO stage (the ``mismatch`` compare, and the
+processing elements' sum at -0.349 ns at global route) and the ECO stage's
+count of changed cells.

@@ -24,10 +24,11 @@ power is 34.08% of full load (limit 40%), idle 2.85%. Release notes:
 `doc/release.rst`.
 
 The 150 MHz grade (`core_clk` at 6.66 ns, everything else of the
-specification unchanged) is open: three attempts reached routing and
-sign-off's timing checks, and the best missed setup by 0.1 ns on an
-input's path to clock gates (see Open and `runs/grade_150.rst`). Main
-builds release 1.3 at 7.30 ns.
+specification unchanged) is not signed off. Its third attempt, a trial
+whose changes are in `runs/grade_150.patch`, passed sign-off's timing,
+clock, electrical and antenna checks at 6.66 ns (setup +0.091 ns, hold
++0.033 ns), but no `make signoff` of a commit holding it has been run (see
+Open and `runs/grade_150.rst`). Main builds release 1.3 at 7.30 ns.
 
 Releases 1.0 (built from commit `9310043`, run H), 1.1 (`d9dc36f`, run R12)
 and 1.2 (`589a3b1`, run R13) stay buildable from their commits; their figures are in
@@ -88,14 +89,17 @@ Open:
   |---|---|---|---|
   | M0 | release 1.3's RTL and flow, period 6.66 ns | all four pass; setup +0.003 ns, hold +0.019 ns (below the grade's +0.03 ns) | column-carry loop, `u_mont/first_p[6]` to `u_mont/u_acc/carry[11]` |
   | A1 | prefix and carry-save structures in the array, V update operands a cycle ahead, Sklansky round adder | setup -0.104 ns (2 endpoints), hold +0.036 ns; global route -0.349 ns with 17 endpoints (M0: -0.396 ns, 97) | `trng_valid` to the clock gates of C words 10 and 13 |
-  | A2 | A1, and the ECO stage counts the port budgets again after moving clocks | setup -0.103 ns (2 endpoints), hold +0.033 ns; the ECO stage now reads the path within 6 ps of sign-off | the same two clock gates, which repair does not take as endpoints |
+  | A2 | A1, and the ECO stage counts the port budgets again after moving clocks | setup -0.103 ns (2 endpoints), hold +0.033 ns; the ECO stage now reads the path within 6 ps of sign-off | the same two clock gates, on which repair changed nothing |
+  | A3 | A2, and the ECO stage drives short clock-gate enables with a `buf_8` beside their drivers | all five checks pass (timing, clocks, electrical, antenna, parasitics): setup +0.091 ns, hold +0.033 ns | none failing; the routed design enters the ECO stage at -0.606 ns (`u_seq` `mismatch`), and the stage changes 362 cells |
 
-  What limits the grade is the input budget into clock-gate enables: an
+  What limited A1 and A2 was the input budget into clock-gate enables: an
   input keeps 2.6 ns of the period, the gate's clock arrives early, and the
-  enable net of a gate placed at its registers runs about 500 um from a
-  weak driver. No repair step mended it. The next attempt would take
-  `trng_valid` out of the C words' gate enables, or keep the enable logic
-  at the gates.
+  enable net of a gate placed at its registers ran about 500 um from a
+  weak driver, and no repair step changed it. Still open for
+  the grade: a clean `make signoff`, `--record` and `--release` of a
+  commit with the patch and its views; the routed design's entry into the
+  ECO stage (aim -0.15 ns); and the stage's changed cells (aim below
+  release 1.3's 187 added and 26 resized).
 
 Mutants 6 and 13 survive and cannot be seen at the ports
 (`doc/testbench.rst`).
