@@ -339,6 +339,18 @@ sequencer's 16-bit ``mismatch`` compare, which the stage's register skew
 mends), and the stage adds 309 cells and resizes 53, against release 1.3's
 187 and 26.
 
+A whole ``signoff run`` on A3's databases (run A3-full, from the trial's
+sources with the period at 6.66 ns, started at 19:37) had passed, by
+20:55, ``lock``, ``design``, ``size``, ``structure``, ``crossings``,
+``antenna``, ``placement``, ``equiv``, ``parasitics``, ``electrical``,
+``slack``, ``corners``, ``grid``, ``constrained``, ``clocks``,
+``exceptions``, ``sdc``, ``routing``, ``lvs``, ``coverage``, ``macros``,
+``power``, ``bench``, ``ir``, ``gatesim``, ``rtl`` and ``mutants``.
+``rebuilt`` failed at once, since no views were built for A3, and ``drc``,
+``levels``, ``goals`` and ``faults`` had not ended when this record was
+written. The project's own power ratios and flop-gating count were not run
+on A3.
+
 Where the grade stands
 ----------------------
 
