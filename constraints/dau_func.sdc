@@ -14,8 +14,27 @@ proc dau_outputs {pattern} {
     get_ports -filter "direction == output" $pattern
 }
 
+# Core period
+# design.json's core_clk period_ns is the one place that sets it: this file, the flow SDC
+# that sources it, synthesis (flow/config.mk) and the bench (sign-off's +period_ns) read it.
+# The hand-off copy in views/ has the number written in its place (make views).
+proc dau_design_period {port} {
+    package require json
+    set path [file join [file dirname [file dirname [file normalize [info script]]]] design.json]
+    set file [open $path]
+    set design [json::json2dict [read $file]]
+    close $file
+    foreach clock [dict get $design clocks] {
+        if {[dict get $clock port] eq $port} {
+            return [dict get $clock period_ns]
+        }
+    }
+    error "dau_func.sdc: no clock $port in $path"
+}
+set core_period [dau_design_period core_clk]
+
 # Clocks
-create_clock -name core_clk -period 7.30 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 20.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -103,12 +122,12 @@ set ring_to_core [get_pins {u_regs/u_request_sync/stage1*/D u_domain/u_lock_sync
 set ring_frame [get_pins {u_ring/header*/CLK u_ring/access_wdata*/CLK}]
 
 # The first stages of the synchronizers sample asynchronously, so they only get the bound.
-set_max_delay -ignore_clock_latency 7.30 -from [get_clocks ring_clk] -to $ring_to_core
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to $ring_to_core
 # Hold is not checked across the asynchronous clocks, only the bound above applies.
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
 
 # The frame is held stable while access_request is high, so the core reads it only behind its synchronizer.
-set_max_delay -ignore_clock_latency 7.30 -from $ring_frame -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from $ring_frame -to [get_clocks core_clk]
 # The frame does not change while the core can sample it, so it has no hold requirement.
 set_false_path -hold -from $ring_frame -to [get_clocks core_clk]
 

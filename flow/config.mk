@@ -10,7 +10,7 @@ export PLATFORM = ihp-sg13g2
 export VERILOG_FILES = $(foreach file,$(DAU_RTL),$(abspath $(DAU_ROOT)/$(file)))
 export SDC_FILE = $(DAU_ROOT)/constraints/dau_flow.sdc
 export DAU_SDC = $(SDC_FILE)
-export NUM_CORES = 12
+export NUM_CORES ?= 12
 
 # SRAM views
 # Liberty from run-time copies that the Makefile makes
@@ -35,8 +35,12 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # The area script maps the array's wide adders as ripple chains, 4.6 ns
 # short on the carry loop; the speed script meets it with fewer cells.
 export ABC_AREA = 0
-# The flow SDC has no -period of its own for the platform to read
-export ABC_CLOCK_PERIOD_IN_PS = 7300
+# The flow SDC has no -period of its own for the platform to read: ABC's target is
+# design.json's core_clk period, the one place that sets it
+export ABC_CLOCK_PERIOD_IN_PS := $(shell python3 -c 'import json, sys; print(round(1000 * next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk")))' $(DAU_ROOT)/design.json)
+ifeq ($(ABC_CLOCK_PERIOD_IN_PS),)
+$(error config.mk: no core_clk period in $(DAU_ROOT)/design.json)
+endif
 export REMOVE_ABC_BUFFERS = 1
 # Start Yosys's name counter at ten digits in both synthesis steps. Techmap takes
 # gates in name order, and a counter that passes a power of ten inside a module

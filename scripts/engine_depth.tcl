@@ -64,7 +64,21 @@ if {[llength $sources] == 0} {
 }
 puts "engine_depth: [llength $sources] registers in $engine"
 
-create_clock -name core_clk -period 7.3 [get_ports core_clk]
+# design.json's core_clk period, the one place that sets it
+package require json
+set file [open [file join [file dirname [file dirname [file normalize [info script]]]] design.json]]
+set design [json::json2dict [read $file]]
+close $file
+set period ""
+foreach clock [dict get $design clocks] {
+  if {[dict get $clock port] eq "core_clk"} {
+    set period [dict get $clock period_ns]
+  }
+}
+if {$period eq ""} {
+  fail "no core_clk period in design.json"
+}
+create_clock -name core_clk -period $period [get_ports core_clk]
 
 # Report the deepest path into each round register
 set status 0
