@@ -161,10 +161,13 @@ module dau_mont #(
   logic [15:0]  q_row;
   logic [15:0]  digit_next;
   logic [15:0]  digit_held;
-  logic [15:0]  product_b0;
+  logic [15:0]  product_sum;
+  logic [15:0]  product_carry;
+  logic [15:0]  quotient_addend;
   logic [15:0]  quotient_sum;
   logic         quotient_load;
-  logic [15:0]  q_next;
+  logic [15:0]  q_sum;
+  logic [15:0]  q_carry;
   logic         b0_en;
   logic         digit_en;
   logic         product_en;
@@ -198,9 +201,12 @@ module dau_mont #(
 
   // subtraction passes
   logic [63:0]  sub_src;
-  logic [64:0]  difference;
+  logic [63:0]  difference;
+  logic [63:0]  generates;
+  logic [63:0]  propagates;
   logic         borrow;
   logic         borrow_in;
+  logic         borrow_out;
   logic         reduce;
   logic [5:0]   sub_word;
   logic         final_write;
@@ -744,8 +750,77 @@ module dau_mont #(
     digit_held <= preamble_p[2] ? a_current_in[15:0] : digit_next;
   end
 
+  // Reduce a 16-bit product to two rows in six levels of 3:2 compressors,
+  // keeping only the low 16 bits of every row
+  function automatic logic [15:0] sum3(input logic [15:0] row0,
+                                       input logic [15:0] row1,
+                                       input logic [15:0] row2);
+    sum3 = row0 ^ row1 ^ row2;
+  endfunction
+
+  function automatic logic [15:0] carry3(input logic [15:0] row0,
+                                         input logic [15:0] row1,
+                                         input logic [15:0] row2);
+    carry3 = ((row0 & row1) | (row0 & row2) | (row1 & row2)) << 1;
+  endfunction
+
+  function automatic logic [31:0] multiply_low(input logic [15:0] multiplicand,
+                                               input logic [15:0] multiplier);
+    logic [15:0] rows [16];
+    logic [15:0] level1 [11];
+    logic [15:0] level2 [8];
+    logic [15:0] level3 [6];
+    logic [15:0] level4 [4];
+    logic [15:0] level5 [3];
+    for (int i = 0; i < 16; i++) begin
+      rows[i] = (multiplicand & {16{multiplier[i]}}) << i;
+    end
+    for (int i = 0; i < 5; i++) begin
+      level1[2 * i]     = sum3(rows[3 * i], rows[3 * i + 1], rows[3 * i + 2]);
+      level1[2 * i + 1] = carry3(rows[3 * i], rows[3 * i + 1], rows[3 * i + 2]);
+    end
+    level1[10] = rows[15];
+    for (int i = 0; i < 3; i++) begin
+      level2[2 * i]     = sum3(level1[3 * i], level1[3 * i + 1], level1[3 * i + 2]);
+      level2[2 * i + 1] = carry3(level1[3 * i], level1[3 * i + 1], level1[3 * i + 2]);
+    end
+    level2[6] = level1[9];
+    level2[7] = level1[10];
+    for (int i = 0; i < 2; i++) begin
+      level3[2 * i]     = sum3(level2[3 * i], level2[3 * i + 1], level2[3 * i + 2]);
+      level3[2 * i + 1] = carry3(level2[3 * i], level2[3 * i + 1], level2[3 * i + 2]);
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int i = 0; i < 2; i++) begin
+      level4[2 * i]     = sum3(level3[3 * i], level3[3 * i + 1], level3[3 * i + 2]);
+      level4[2 * i + 1] = carry3(level3[3 * i], level3[3 * i + 1], level3[3 * i + 2]);
+    end
+    level5[0] = sum3(level4[0], level4[1], level4[2]);
+    level5[1] = carry3(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    multiply_low = {carry3(level5[0], level5[1], level5[2]), sum3(level5[0], level5[1], level5[2])};
+  endfunction
+
+  // Add two 16-bit rows through a Kogge-Stone carry network
+  function automatic logic [15:0] add_prefix(input logic [15:0] left,
+                                             input logic [15:0] right);
+    logic [15:0] carries;
+    logic [15:0] spans;
+    carries = left & right;
+    spans   = left ^ right;
+    for (int distance = 1; distance < 16; distance = 2 * distance) begin
+      for (int i = 15; i >= distance; i--) begin
+        carries[i] = carries[i] | (spans[i] & carries[i - distance]);
+        spans[i]   = spans[i] & spans[i - distance];
+      end
+    end
+    add_prefix = left ^ right ^ {carries[14:0], 1'b0};
+  endfunction
+
+  // Hold a b0 in carry-save form, resolved in the quotient sum
   always_ff @(posedge product_clk) begin
-    product_b0 <= digit_held * b0;
+    {product_carry, product_sum} <= multiply_low(digit_held, b0);
   end
 
   // Form q = (t0 + a b0) n' mod 2^16 over two cycles
@@ -757,18 +832,22 @@ module dau_mont #(
     end
   end
 
+  assign quotient_addend = preamble_p[4] ? 16'd0 : chunk[31:16];
+
   always_ff @(posedge quotient_sum_clk) begin
-    quotient_sum <= (preamble_p[4] ? 16'd0 : chunk[31:16]) + product_b0;
+    quotient_sum <= add_prefix(sum3(quotient_addend, product_sum, product_carry),
+                               carry3(quotient_addend, product_sum, product_carry));
   end
 
+  // Hold q in carry-save form until the row's broadcast resolves it
   always_ff @(posedge quotient_clk) begin
-    q_next <= quotient_sum * nprime;
+    {q_carry, q_sum} <= multiply_low(quotient_sum, nprime);
   end
 
   // Broadcast the row's digits, one stage ahead of the operand registers
   always_ff @(posedge row_digits_clk) begin
     a_row <= a_current[16 * row[1:0] +: 16];
-    q_row <= q_next;
+    q_row <= add_prefix(q_sum, q_carry);
   end
 
   // Instantiate the elements
@@ -895,9 +974,28 @@ module dau_mont #(
     sub_n_q   <= mem_rdata[MEM_N];
   end
 
-  assign sub_src    = sub_src_q;
-  assign borrow_in  = sub_first_p[3] ? 1'b0 : borrow;
-  assign difference = {1'b0, sub_src} - {1'b0, sub_n_q} - {64'd0, borrow_in};
+  assign sub_src   = sub_src_q;
+  assign borrow_in = borrow && !sub_first_p[3];
+
+  // Subtract through a Kogge-Stone network that takes the borrow only after
+  // its last level. The borrow loop and the flags then see two gates after
+  // borrow_in, and difference three.
+  always_comb begin
+    logic [63:0] inverted;
+    inverted   = ~sub_n_q;
+    generates  = sub_src & inverted;
+    propagates = sub_src ^ inverted;
+    for (int distance = 1; distance < 64; distance = 2 * distance) begin
+      for (int i = 63; i >= distance; i--) begin
+        generates[i]  = generates[i] || (propagates[i] && generates[i - distance]);
+        propagates[i] = propagates[i] && propagates[i - distance];
+      end
+    end
+  end
+
+  assign difference = sub_src ^ ~sub_n_q ^
+                      {generates[62:0] | (propagates[62:0] & {63{!borrow_in}}), !borrow_in};
+  assign borrow_out = !(generates[63] || (propagates[63] && !borrow_in));
 
   // Chain the borrow and decide the reduction at the end of the first pass
   always_ff @(posedge clk or negedge rst_n) begin
@@ -906,10 +1004,10 @@ module dau_mont #(
       reduce   <= 1'b0;
       sub_word <= 6'd0;
     end else if (sub_p[3]) begin
-      borrow   <= difference[64];
+      borrow   <= borrow_out;
       sub_word <= sub_first_p[3] ? 6'd1 : sub_word + 6'd1;
       if (sub_last_p[3] && !sub_write_p[3]) begin
-        reduce <= top || !difference[64];
+        reduce <= top || !borrow_out;
       end
     end
   end
@@ -943,7 +1041,7 @@ module dau_mont #(
         op_flag <= 1'b0;
       end else if (sub_p[3] && sub_last_p[3] && (code == OP_CMP_SN) && !abort) begin
         op_done <= 1'b1;
-        op_flag <= difference[64];
+        op_flag <= borrow_out;
       end
     end
   end
@@ -952,7 +1050,6 @@ module dau_mont #(
   always_comb begin
     write_sel_next  = 6'd0;
     write_addr_next = 6'd0;
-    wdata_next      = host_wdata;
     wdata_en        = 1'b0;
     if (host_accept) begin
       write_sel_next  = host_write ? (6'd1 << host_mem) : 6'd0;
@@ -961,14 +1058,25 @@ module dau_mont #(
     end else if (write_event && (write_word < words)) begin
       write_sel_next[MEM_T0 + write_word[0]] = 1'b1;
       write_addr_next = write_word >> 1;
-      wdata_next      = t_result;
       wdata_en        = 1'b1;
     end else if (sub_p[3] && sub_write_p[3]) begin
       write_sel_next[MEM_X] = 1'b1;
       write_sel_next[MEM_S] = (code == OP_MUL_SR2);
       write_addr_next = sub_first_p[3] ? 6'd0 : sub_word;
-      wdata_next      = reduce ? difference[63:0] : sub_src;
       wdata_en        = 1'b1;
+    end
+  end
+
+  // Select the write data by host_ready, which is registered, because
+  // host_valid arrives late. No array write is pending while host_ready is
+  // high, since the array's writes drain before it returns to IDLE.
+  always_comb begin
+    if (host_ready) begin
+      wdata_next = host_wdata;
+    end else if (write_event && (write_word < words)) begin
+      wdata_next = t_result;
+    end else begin
+      wdata_next = reduce ? difference : sub_src;
     end
   end
 

@@ -23,6 +23,8 @@ module dau_mont_pe (
   logic [15:0] t_q;
   logic [63:0] ab_t;
   logic [63:0] qn;
+  logic [32:0] save_sum;
+  logic [32:0] save_carry;
 
   // Gate each register bank
   dau_icg u_operand_gate (
@@ -114,9 +116,44 @@ module dau_mont_pe (
     qn   <= multiply_add(q_q, n_q, 16'd0);
   end
 
+  // Add two rows through a Kogge-Stone carry network
+  function automatic logic [32:0] add_prefix(input logic [32:0] left,
+                                             input logic [32:0] right);
+    logic [32:0] carries;
+    logic [32:0] spans;
+    carries = left & right;
+    spans   = left ^ right;
+    for (int distance = 1; distance < 33; distance = 2 * distance) begin
+      for (int i = 32; i >= distance; i--) begin
+        carries[i] = carries[i] | (spans[i] & carries[i - distance]);
+        spans[i]   = spans[i] & spans[i - distance];
+      end
+    end
+    add_prefix = left ^ right ^ {carries[31:0], 1'b0};
+  endfunction
+
+  // Compress the four product halves to two rows
+  always_comb begin
+    logic [32:0] row0;
+    logic [32:0] row1;
+    logic [32:0] row2;
+    logic [32:0] row3;
+    logic [32:0] partial_sum;
+    logic [32:0] partial_carry;
+    row0          = {1'b0, ab_t[31:0]};
+    row1          = {1'b0, ab_t[63:32]};
+    row2          = {1'b0, qn[31:0]};
+    row3          = {1'b0, qn[63:32]};
+    partial_sum   = row0 ^ row1 ^ row2;
+    partial_carry = ((row0 & row1) | (row0 & row2) | (row1 & row2)) << 1;
+    save_sum      = partial_sum ^ partial_carry ^ row3;
+    save_carry    = ((partial_sum & partial_carry) | (partial_sum & row3) |
+                     (partial_carry & row3)) << 1;
+  end
+
   // Resolve both products and add them
   always_ff @(posedge sum_clk) begin
-    x <= {1'b0, ab_t[31:0]} + {1'b0, ab_t[63:32]} + {1'b0, qn[31:0]} + {1'b0, qn[63:32]};
+    x <= add_prefix(save_sum, save_carry);
   end
 
 endmodule

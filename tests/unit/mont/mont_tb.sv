@@ -149,6 +149,15 @@ module mont_tb;
     errors++;
   endtask
 
+  // Check that no array write is pending while a host request is ready,
+  // which the write data select relies on
+  always @(negedge core_clk) begin
+    if (rst_n && dut.host_ready &&
+        ((dut.write_event && (dut.write_word < dut.words)) || (dut.sub_p[3] && dut.sub_write_p[3]))) begin
+      fail($sformatf("array write pending while a host request is ready, cycle %0d", cycle));
+    end
+  end
+
   // Offsets into the case file
   function automatic int at_n();
     return 2;
