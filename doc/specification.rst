@@ -482,10 +482,11 @@ Register banks are gated separately. The SHA-256 message schedule is a
 16-word register file written in place, one word a round, rather than a
 shift register. Registers that change only on an event sit on leaf gates
 enabled by that event: the mailbox's header, word count and response
-registers, the hash unit's V and C read positions, and each SRAM wrapper's
-read-data register, which loads on the edge after a read only. The SRAMs
-hold ``A_DOUT`` between reads, so the read data is the same as with a
-register loaded on every edge, and the writes of a key load leave it still.
+registers, the hash unit's V and C read positions and the operands of its
+V update, and each SRAM wrapper's read-data register, which loads on the
+edge after a read only. The SRAMs hold ``A_DOUT`` between reads, so the
+read data is the same as with a register loaded on every edge, and the
+writes of a key load leave it still.
 
 The sequencer's root gate closes while a hash command runs. In the nonce,
 key-check and challenge states, once the command is taken and until the

@@ -149,7 +149,8 @@ module dau_hash (
   end
 
   // Read ports of V and C, one-hot positions that follow the message index
-  // and the write-back step. Positions 14 and 15 read as zero.
+  // and run one word ahead of the write-back step. Positions 14 and 15 read
+  // as zero.
   logic [7:0]  msg_index;
   logic [15:0] v_position;
   logic [15:0] c_position;
@@ -265,8 +266,10 @@ module dau_hash (
   logic [31:0] write_word;
   logic [31:0] aligned_word;
   logic [33:0] add_sum;
+  logic        write_enter;
 
   assign writing = (phase == PHASE_WRITE);
+  assign write_enter = (phase == PHASE_HASH) && hash_done;
   assign digest_shift = writing && (step != STEP_COPY) && !write_step[3];
 
   always_comb begin
@@ -284,11 +287,34 @@ module dau_hash (
 
   // Add V, C and the digest from the low word up. The carry starts at 1 for
   // reseed_counter, which is always 1 here because every generate follows a reseed.
+  // Load the operands one cycle ahead, word 13 on the last hash cycle and the
+  // next lower word on each write cycle, so the read muxes stay out of the
+  // adder path.
+  logic [31:0] add_v;
+  logic [31:0] add_c;
+  logic        add_clk;
+
+  dau_icg u_add_icg (
+    .clk    (clk),
+    .enable (write_add && (writing || write_enter)),
+    .test_en(test_en),
+    .gclk   (add_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
+    add_v <= writing ? v_read : v_word[13];
+    add_c <= writing ? c_read : c_word[13];
+  end
+
+  // Sum the three words in carry-save form. Only UPDATE uses the sum, so the
+  // digest word bypasses the COPY select of write_word.
+  logic [31:0] add_word;
   logic [31:0] add_sum0;
   logic [31:0] add_carry0;
 
-  assign add_sum0 = v_read ^ c_read ^ write_word;
-  assign add_carry0 = (v_read & c_read) | (v_read & write_word) | (c_read & write_word);
+  assign add_word = write_step[3] ? 32'd0 : digest_word;
+  assign add_sum0 = add_v ^ add_c ^ add_word;
+  assign add_carry0 = (add_v & add_c) | (add_v & add_word) | (add_c & add_word);
   assign add_sum = {2'b00, add_sum0} + {1'b0, add_carry0, 1'b0} + {32'd0, carry};
 
   // Place a Hash_df output: the first digest fills words 0 to 7 and the top
@@ -441,9 +467,6 @@ module dau_hash (
 
   // Write-back alignment and addition carry
   logic write_clk;
-  logic write_enter;
-
-  assign write_enter = (phase == PHASE_HASH) && hash_done;
 
   dau_icg u_write_icg (
     .clk    (clk),
@@ -518,8 +541,8 @@ module dau_hash (
         end
         PHASE_HASH: begin
           if (hash_done && !write_digest) begin
-            v_position <= 16'h2000;
-            c_position <= 16'h2000;
+            v_position <= 16'h1000;
+            c_position <= 16'h1000;
           end else if (msg_valid && msg_ready) begin
             v_position <= {v_position[14:0], v_position[15]};
             c_position <= {c_position[14:0], c_position[15]};

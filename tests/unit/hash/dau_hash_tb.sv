@@ -148,6 +148,29 @@ module dau_hash_tb;
     rounds_running_last <= rst_n && rounds_running;
   end
 
+  // Operands of the V update, read one cycle ahead of each write
+  int          operand_checks = 0;
+  int          operand_index;
+  logic [31:0] operand_v;
+  logic [31:0] operand_c;
+
+  always @(negedge core_clk) begin
+    if (rst_n && dut.writing && dut.write_add) begin
+      operand_index = 13 - int'(dut.write_step);
+      operand_v = dut.v_word[operand_index];
+      operand_c = dut.c_word[operand_index];
+      if (operand_index == 0) begin
+        operand_v[31:24] = dut.prefix_byte;
+      end
+      operand_checks++;
+      if ((dut.add_v !== operand_v) || (dut.add_c !== operand_c)) begin
+        failures++;
+        $display("FAIL update operands at cycle %0d, word %0d: V %h C %h, expected V %h C %h",
+                 cycle, operand_index, dut.add_v, dut.add_c, operand_v, operand_c);
+      end
+    end
+  end
+
   // Report the end of instantiation
   always @(posedge drbg_ready) begin
     $display("drbg_ready at cycle %0d, %0d TRNG words taken", cycle, trng_index);
@@ -343,6 +366,13 @@ module dau_hash_tb;
     if (trng_index != TRNG_WORDS) begin
       failures++;
       $display("FAIL %0d TRNG words taken, expected %0d", trng_index, TRNG_WORDS);
+    end
+
+    checks++;
+    $display("update operands: %0d write cycles checked", operand_checks);
+    if (operand_checks == 0) begin
+      failures++;
+      $display("FAIL update operands never checked");
     end
 
     checks++;
