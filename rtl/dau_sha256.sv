@@ -193,9 +193,11 @@ module dau_sha256 (
   // Mapped flat, the round paths came out between 5.0 and 7.5 ns on small
   // edits of this file.
   dau_add32 u_schedule_add (
-    .x  (csa_sum(partial_sum_q, partial_carry_q, small_sigma1)),
-    .y  (csa_carry(partial_sum_q, partial_carry_q, small_sigma1)),
-    .sum(schedule_word)
+    .x        (csa_sum(partial_sum_q, partial_carry_q, small_sigma1)),
+    .y        (csa_carry(partial_sum_q, partial_carry_q, small_sigma1)),
+    .sum      (schedule_word),
+    .carry    (),
+    .propagate()
   );
   assign next_word = msg_ready ? msg_word : schedule_word;
 
@@ -277,9 +279,11 @@ module dau_sha256 (
   assign sum_base = csa_sum(next_h, add_constant, add_word);
   assign sum_base_carry = csa_carry(next_h, add_constant, add_word);
   dau_add32 u_sum_add (
-    .x  (csa_sum(sum_base, sum_base_carry, next_d)),
-    .y  (csa_carry(sum_base, sum_base_carry, next_d)),
-    .sum(sum)
+    .x        (csa_sum(sum_base, sum_base_carry, next_d)),
+    .y        (csa_carry(sum_base, sum_base_carry, next_d)),
+    .sum      (sum),
+    .carry    (),
+    .propagate()
   );
 
   logic sum_clk;
@@ -314,18 +318,22 @@ module dau_sha256 (
   assign majority = (a & b) ^ (a & c) ^ (b & c);
 
   dau_add32 u_e_add (
-    .x  (csa_sum(sum_q, choose, big_sigma1)),
-    .y  (csa_carry(sum_q, choose, big_sigma1)),
-    .sum(e_round)
+    .x        (csa_sum(sum_q, choose, big_sigma1)),
+    .y        (csa_carry(sum_q, choose, big_sigma1)),
+    .sum      (e_round),
+    .carry    (),
+    .propagate()
   );
 
   // Subtract d as its complement plus one, the one in the free carry bit
   assign a_sum0 = csa_sum(e, ~d, majority);
   assign a_carry0 = csa_carry(e, ~d, majority) | 32'd1;
   dau_add32 u_a_add (
-    .x  (csa_sum(a_sum0, a_carry0, big_sigma0)),
-    .y  (csa_carry(a_sum0, a_carry0, big_sigma0)),
-    .sum(a_round)
+    .x        (csa_sum(a_sum0, a_carry0, big_sigma0)),
+    .y        (csa_carry(a_sum0, a_carry0, big_sigma0)),
+    .sum      (a_round),
+    .carry    (),
+    .propagate()
   );
 
   // Chain input: initial value while loading, feed-forward sum while finishing
@@ -336,9 +344,11 @@ module dau_sha256 (
 
   assign initial_word = INITIAL_HASH[255 - 32 * step -: 32];
   dau_add32 u_feed_add (
-    .x  (h),
-    .y  (chain[7]),
-    .sum(feed_forward)
+    .x        (h),
+    .y        (chain[7]),
+    .sum      (feed_forward),
+    .carry    (),
+    .propagate()
   );
   assign chain_word = loading ? initial_word : feed_forward;
 

@@ -544,6 +544,50 @@ flat. Every round path now arrives 0.5 to 1.1 ns earlier than in release
 1.2's netlist (4.99, 5.33 and 5.14 ns). The whole design has 33,522 logic
 cells in place of 33,840 and the same area within 0.01% (898,628 um2).
 
+Prefix halves for core_clk 6.66 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Kept alone, each adder is mapped by ABC as if its inputs arrived at the
+start of the cycle, and it came out as a 15-level chain of 2.9 ns. At
+placement for a 6.66 ns core clock (run M0) the round sum then failed by
+0.582 ns, with ``a`` at -0.337 ns, ``e`` at -0.288 ns and the chaining word
+at -0.091 ns. Written as a flat Sklansky or Kogge-Stone tree, the adder
+still came out between 2.6 and 3.0 ns, because ABC rebuilds a module's
+logic as a whole. ``dau_add32`` now builds the Sklansky tree by halving, and
+each half is an instance of ``dau_add32`` of its own, which synthesis also
+keeps. ABC then maps one combining level at a time, and the tree keeps its
+five levels (an XOR, five AND-OR levels and the sum XOR). The halves' pass
+through ports get buffers in ``1_2_yosys.v``, which the floorplan step
+removes with the other synthesis buffers. Runs were made with
+``design.json`` at 6.66 ns, and the other modules' netlists equal M0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chain adders (M0)
+     - Prefix halves
+   * - Engine cells after synthesis
+     - 6,665
+     - 7,325 (640 of them pass-through buffers)
+   * - ``sum_q``, ``e``, ``a`` after synthesis (ns)
+     - 4.491, 4.240, 4.405
+     - 3.276, 3.037, 3.174
+   * - ``sum_q`` slack at placement (ns)
+     - -0.582
+     - 0.383
+   * - ``e``, ``a`` slack at placement (ns)
+     - -0.288, -0.337
+     - 1.192, 0.881
+   * - Chaining word slack at placement (ns)
+     - -0.091
+     - 0.967
+
+No run of this change went past placement, and the hashing power was not
+measured again. The last failing engine endpoints at placement are
+``word_q`` (-0.247 ns), on the message path from ``u_hash``, which ends in
+the engine's word select.
+
 Not checked
 -----------
 
