@@ -378,6 +378,22 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     report_slack "skew pass $pass,"
 }
 
+# Count the port budgets again from the registers' mean arrival. The SDC picks its
+# reference register when it is read, and the skew passes move clock arrivals, so with the
+# first reference an input-to-clock-gate path read +0.017 ns here and -0.160 ns at
+# sign-off (run A1). A load that the SDC sets after the parasitics is timed wrongly until
+# they are read again, and the changed nets then get their estimates back.
+proc dau_port_reference {label} {
+    source $::env(DAU_ROOT)/constraints/dau_flow.sdc
+    foreach {corner name} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} {
+        read_spef -corner $corner $::spef_dir/$name.spef
+    }
+    dau_estimate_changed
+    report_slack "$label port budgets counted again,"
+}
+
+dau_port_reference "skew passes,"
+
 # Worst slew at a pin at the typical corner, where sign-off judges the clock pins
 proc dau_typical_slew {pin} {
     sta::redirect_string_begin
@@ -657,6 +673,7 @@ for {set round 2} {$round <= 5} {incr round} {
     if {[sta::worst_slack -max] < $::dau_eco_setup_target && [dau_register_skew $round]} {
         dau_estimate_changed
         report_slack "round $round register skew,"
+        dau_port_reference "round $round register skew,"
     }
     repair_design -slew_margin 3
     repair_timing -setup -hold -setup_margin 0.15 -hold_margin 0.05 {*}$::dau_repair_flags
