@@ -684,6 +684,51 @@ for {set round 2} {$round <= 5} {incr round} {
     report_slack "round $round,"
 }
 
+# Drive the enables of clock gates that the rounds leave short. Repair changed nothing on
+# the gate of C word 10, which stayed 0.10 ns short through all five rounds (run A2), its
+# enable a weak cell's net of about 500 um. A buf_8 beside the enable's driver takes the net.
+proc dau_drive_gate_enables {} {
+    global block
+    set count 0
+    foreach pin [get_pins -hierarchical */GATE] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {![string match *lgcp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[get_property $pin slack_max] >= $::dau_eco_setup_target} {
+            continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_gate_buf_$count -net_name eco_gate_net_$count
+        puts [format "eco: enable of %s driven by a buf_8 beside %s (%.3f ns)" \
+            [get_full_name [get_cells -of_objects $pin]] [$driver getName] [get_property $pin slack_max]]
+        incr count
+    }
+    return $count
+}
+
+set driven [dau_drive_gate_enables]
+puts "eco: $driven clock-gate enables driven by a buf_8"
+if {$driven} {
+    dau_legalize
+    check_placement
+    dau_estimate_changed
+    report_slack "gate enables driven,"
+}
+
 # Drop the wires of every net whose pins were added, moved, resized or removed
 set touched [dau_changed_nets]
 set destroyed 0
