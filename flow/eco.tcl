@@ -451,8 +451,13 @@ dau_estimate_changed
 # +0.004 and -0.217 ns (first trial of commit 1a4eef8 on run D's routed design). Sizing
 # keeps every net and its wire; a new buffer's nets are estimated after the round.
 set ::dau_repair_flags {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+
+# Repair hold to 0.07 ns. The stage read 0.051 ns where sign-off read 0.034 ns, on a scan
+# link and on the array's write data behind skew buffers (run A3), against the 0.03 ns that
+# the grade asks for at the fast corner.
+set ::dau_hold_margin 0.07
 repair_design -slew_margin 3 -verbose
-repair_timing -setup -hold -setup_margin 0.15 -hold_margin 0.05 {*}$::dau_repair_flags -verbose
+repair_timing -setup -hold -setup_margin 0.15 -hold_margin $::dau_hold_margin {*}$::dau_repair_flags -verbose
 
 # Size up the small buffers that repair put on long nets, and move each new hold cell
 # with one far load next to that load
@@ -667,7 +672,7 @@ proc dau_register_skew {pass} {
 }
 
 for {set round 2} {$round <= 5} {incr round} {
-    if {[sta::worst_slack -max] >= $::dau_eco_setup_target && [sta::worst_slack -min] >= 0.02} {
+    if {[sta::worst_slack -max] >= $::dau_eco_setup_target && [sta::worst_slack -min] >= $::dau_hold_margin - 0.02} {
         break
     }
     if {[sta::worst_slack -max] < $::dau_eco_setup_target && [dau_register_skew $round]} {
@@ -676,7 +681,7 @@ for {set round 2} {$round <= 5} {incr round} {
         dau_port_reference "round $round register skew,"
     }
     repair_design -slew_margin 3
-    repair_timing -setup -hold -setup_margin 0.15 -hold_margin 0.05 {*}$::dau_repair_flags
+    repair_timing -setup -hold -setup_margin 0.15 -hold_margin $::dau_hold_margin {*}$::dau_repair_flags
     dau_mend_new_cells
     dau_legalize
     check_placement
