@@ -170,6 +170,26 @@ The last pass of a multiply subtracts N when the result is not below N and
 writes the reduced result one word a cycle. The sequencer compares the
 final result with EM word by word.
 
+The sequencer reaches the memories through the array's host port, which is
+served only while the array is idle. ``host_ready`` is registered, and
+rises one cycle after ``host_valid`` in a cycle with the controller in
+``IDLE``, no operation offered and none taken. The write data register
+selects the host word by ``host_ready`` rather than by the late
+``host_valid``, so no array write (a T word of a row, or a result word of
+the last pass) may be due in a cycle with ``host_ready`` high. The
+controller guarantees this in three ways:
+
+- ``host_ready`` is high only in ``IDLE``, because an operation is taken
+  only through ``op_ready``, which never rises together with it.
+- The controller leaves ``FINISH`` for ``IDLE`` only on ``final_write``,
+  one cycle after the last result word is issued, and the T writes of the
+  rows are all issued before the last pass begins.
+- An abort clears the write pipelines in the cycle in which it returns the
+  controller to ``IDLE``.
+
+Every RTL simulation checks this in every cycle: an assertion in
+``dau_mont`` stops the simulation with ``$fatal``.
+
 Throughput
 ----------
 

@@ -1093,6 +1093,14 @@ module dau_mont #(
     end
   end
 
+  // Stop any simulation in which an array write is pending while host_ready
+  // is high, since the write data select above would then pick the host word
+  always_ff @(posedge clk) begin
+    assert ((rst_n && host_ready &&
+             ((write_event && (write_word < words)) || (sub_p[3] && sub_write_p[3]))) !== 1'b1)
+      else $fatal(1, "dau_mont: array write pending while host_ready is high");
+  end
+
   dau_icg u_wdata_gate (
     .clk    (clk),
     .enable (wdata_en),
