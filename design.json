@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.3,
-      "target_ns": 7.3
+      "period_ns": 6.66,
+      "target_ns": 6.66
     },
     {
       "port": "ring_clk",

@@ -16,6 +16,11 @@ synth = "$flow/1_2_yosys.v"
 odb = "$final/6_final.odb"
 gds = "$final/6_final.gds"
 
+# The 150 MHz grade: core_clk at 6.66 ns, inside the specification's 7.30 ns
+[[goal]]
+figure = "period_ns"
+max = 6.66
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
