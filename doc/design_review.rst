@@ -6,7 +6,7 @@ working concrete cases through it and recomputing its budgets. Findings R1
 to R9 came from that review and P1 to P6 from a second reading of the plan
 against :doc:`interface`. Each fix is already part of the specification.
 The last column names the test or run that covers the finding, and the
-results measured so far follow the table. P7, P8 and P12 to P14 were found by the runs.
+results measured so far follow the table. P7, P8 and P12 to P15 were found by the runs.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +253,20 @@ results measured so far follow the table. P7, P8 and P12 to P14 were found by th
        budgets again after it moves clocks, and drives short clock-gate
        enables by a buffer beside their drivers. The grade stays open.
      - ``runs/grade_150.rst`` (runs M0, S5 and A1 to A3).
+   * - P15
+     - moderate
+     - The 150 MHz array controller selects its write data by the
+       registered ``host_ready`` (``1d807f1``), since ``host_valid`` arrives
+       late. In a cycle with ``host_ready`` high and a T word or a result
+       word due, the array would write the host's word.
+     - The controller holds ``host_ready`` only in ``IDLE``, leaves
+       ``FINISH`` only after the last result word, and clears its write
+       pipelines on an abort (:doc:`specification`, Montgomery array). An
+       assertion in ``dau_mont`` stops every RTL simulation in such a cycle
+       (``ebde835``).
+     - Every RTL simulation: the unit benches, the smoke test, sign-off's
+       ``bench``, ``coverage`` and ``mutants``. A scratch copy with
+       ``host_ready`` forced high failed sign-off's bench on the assertion.
 
 Results so far
 --------------

@@ -315,6 +315,43 @@ as modules, seeds 1 to 3 pass with 46 checks. Each
 run sees about 12,060 round cycles, of which about 11,815 are checked, and
 31,110 gate openings (run HR2).
 
+Checks for the 150 MHz structures
+---------------------------------
+
+Release 1.4 moves logic ahead of two paths, and each move rests on an
+ordering that no port shows, so the unit benches check it.
+
+The hash unit loads the operands of the V update (``add_v`` and ``add_c``)
+one cycle before each write. ``tests/unit/hash/dau_hash_tb.sv`` compares
+them with the V and C words that the write adds, in every write cycle of
+every ``UPDATE`` step (70 cycles in a run), and fails if it never checks
+one. In a scratch copy whose read positions still started at word 13 (the
+release 1.3 value ``16'h2000``), the bench reported 65 operand failures and
+wrong nonces, and ended in ``BENCH FAIL``.
+
+The array controller selects its write data by the registered
+``host_ready`` rather than by ``host_accept``. That is exact only while no
+array write can be due with a host request ready (:doc:`specification`,
+Montgomery array). ``tests/unit/mont/mont_tb.sv`` fails in any cycle where
+``host_ready`` is high and a T word or a subtraction result is due to be
+written, and an assertion in ``dau_mont`` stops every RTL simulation in
+such a cycle with ``$fatal``, so sign-off's testbench, its coverage and
+mutant runs, the smoke test and the four-state reset check all hold it in
+every cycle. With ``host_ready`` forced to 1 in a scratch copy, both
+element counts of the unit bench stopped with:
+
+.. code-block:: text
+
+   BENCH FAIL array write pending while a host request is ready, cycle 72
+
+and sign-off's bench failed in every run with:
+
+.. code-block:: text
+
+   %Fatal: dau_mont.sv:1101: Assertion failed in dau_tb.dut.u_mont: dau_mont: array write pending while host_ready is high
+
+The ordering is checked in simulation. No proof of it was run.
+
 Surviving mutants
 -----------------
 

@@ -128,6 +128,10 @@ its reason:
 | `1bfbca5` | `rtl/dau_hash.sv` | V and C read positions on a leaf gate | 32 flops clocked in every cycle of a hash, for a move in one cycle of five |
 | `dbe5f04` | `rtl/dau_sha256.sv` | two SHA-256 rounds every three core cycles: after two words in a row the engine pauses a cycle, so its round gates open in at most two of three cycles | power record (`runs/power.rst`): the engine's round registers, logic and gated trees draw most of the hash window; one round every two cycles took `GET_CHALLENGE` to 1,657 cycles, past the 1,500 in which the bench's `errors` run expects the response (`runs/hash_pace.rst`) |
 | `c8c3b84` | `rtl/dau_sha256.sv`, `rtl/dau_add32.sv` | the round's five carry-propagate adds as `dau_add32` modules, which synthesis keeps | flat, the engine's round paths came out between 5.0 and 7.5 ns on small edits (`runs/synth_order.rst`) |
+| `1d807f1` | `rtl/dau_mont.sv`, `rtl/dau_mont_acc.sv`, `rtl/dau_mont_pe.sv` | 150 MHz grade: carry-save element sums and compressor with one prefix adder, borrow taken after the subtract's last prefix level, `product_b0` and `q_next` in carry-save form, write data selected by the registered `host_ready`; no cycle added | run M0 at 6.66 ns (`runs/grade_150.rst`): column carry 29 endpoints at -0.515 ns, controller flags -0.627 ns and array controller 15 endpoints at -0.433 ns at placement |
+| `6d2882c` | `rtl/dau_hash.sv` | 150 MHz grade: the V update's operands loaded a cycle ahead into gated registers | run M0: hash write-back 160 endpoints at -0.535 ns at placement |
+| `924342c` | `rtl/dau_add32.sv`, `rtl/dau_sha256.sv` | 150 MHz grade: round adder as a Sklansky tree of kept halves | run M0: SHA-256 round 16 endpoints at -0.582 ns at placement; depth 4.49 to 3.28 ns (`runs/synth_order.rst`) |
+| `ebde835` | `rtl/dau_mont.sv` | simulation assertion on the write data select (no array write due while `host_ready` is high); no logic change, the netlist is unchanged | the select of `1d807f1` is exact only under that ordering (`doc/specification.rst`, Montgomery array) |
 
 ## Building
 
