@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -C $(WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(WORK) FLOW_HOME=$(FLOW_HOME) \
 	DAU_RTL="$(DAU_RTL)" NUM_CORES=$(THREADS)
 
-.PHONY: all model unit bench synth engine-depth outline floorplan place cts clock-report grt route final eco images views integration \
+.PHONY: all model unit bench prove synth engine-depth outline floorplan place cts clock-report grt route final eco images views integration \
 	ci ci-flow check-floorplan early signoff signoff-checks clean-flow FORCE
 
 all: views
@@ -39,6 +39,9 @@ model:
 
 bench:
 	signoff run signoff/dau.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
+
+prove:
+	bash scripts/prove_host_ready.sh
 
 # Record each stage's settings, rewritten only when they change
 define stage-settings

@@ -315,6 +315,77 @@ as modules, seeds 1 to 3 pass with 46 checks. Each
 run sees about 12,060 round cycles, of which about 11,815 are checked, and
 31,110 gate openings (run HR2).
 
+Host port proof
+---------------
+
+The write data register of ``dau_mont`` selects the host word by
+``host_ready``, so no array write may be due in a cycle with ``host_ready``
+high (Montgomery array section of :doc:`specification`). Besides the
+assertion that every simulation runs, this is proved for every reachable
+state of ``dau_mont`` at 4 and at 3 elements. You run the proof from the
+project root with:
+
+.. code-block:: sh
+
+   make prove
+
+``scripts/prove_host_ready.sh`` runs the SymbiYosys tasks of
+``tests/formal/host_ready.sby`` one at a time, writes under
+``build/formal/host_ready`` and prints a line for each task. It exits
+nonzero on a missing tool, a counterexample, an undecided induction, an
+unreached cover or a task that runs past 600 s. The whole run takes about
+25 s (about 5 s for each proof).
+
+The wrapper ``dau_mont_host_ready`` places one ``dau_mont`` and asserts the
+assertion's expression on its internal signals at every solver step. The
+proof is a k-induction (``smtbmc`` with Yices) of 36 steps. The clock gates
+are modelled with the latch of the unit bench, and the clock toggles at
+every step, so 36 steps are 18 clock cycles. Seven further invariants,
+each proved as an assertion in the same run, make the induction close:
+
+- ``op_ready`` and ``host_ready`` are high only in ``IDLE``.
+- With the compare code latched, the controller is in ``IDLE``,
+  ``COMPARE`` or ``FINISH``, and ``COMPARE`` holds only with that code.
+- In ``ROWS`` the slot is at most ``slot_last``, and in the passes it is at
+  most m - 1.
+- During an operation ``slot_last`` is the row length that ``dau_mont``
+  derives from the word count.
+
+The memories are outside ``dau_mont``, so their read data are free inputs.
+Nothing else is cut by hand. Yosys removes every register that cannot reach
+the assertions, and what remains is the controller: ``state``, ``row``,
+``slot``, ``wait_count``, the operation registers behind ``u_op_gate``, the
+write, last and pass pipelines, ``tail_pending``, ``write_word``,
+``final_write`` and the two ready flags. The elements, the accumulator, the
+quotient unit, the operand, result and write data paths, the subtractor and
+the host read return are removed, because no control register reads them.
+No wide sum is left in the model.
+
+The inputs are free in every cycle. This includes ``op_words`` (every value
+from 0 to 63, not only the specified 16 to 48), ``op_code``, ``op_abort``,
+both request valids without any handshake rule, and ``rst_n`` after the
+first cycle, which is held in reset. Only ``test_en`` is held low. With
+``test_en`` high the clock gates are open, so ``code`` and ``words`` load in
+every cycle, and the invariant fails once ``op_code`` or ``op_words``
+changes during an operation (a bounded check found such a case 21 cycles
+after reset). Test mode ends with a full reset of the core domain, so no
+such state reaches functional operation.
+
+Covers in the same file show that the proof is not vacuous. They reach
+``host_ready``, a T write and the end of a compare at both sizes, and at 4
+elements also a result write and ``host_ready`` after a finished multiply.
+A multiply takes over 100 cycles at 3 elements, too deep for a cover.
+
+The proof was seen to fail on broken copies of ``dau_mont``. With
+``(state == IDLE)`` removed from the ``host_ready`` assignment, both proofs
+fail in the base case at step 7, and the invariant alone fails in a bounded
+check at step 33. With the abort branch no longer clearing ``write_p``,
+both proofs fail in the base case at step 35, on the invariant itself:
+
+.. code-block:: text
+
+   summary:   failed assertion dau_mont_host_ready._witness_.check_7469 at dau_mont_host_ready.sv:150.5-152.62 step 35
+
 Surviving mutants
 -----------------
 
