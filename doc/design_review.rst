@@ -264,9 +264,11 @@ results measured so far follow the table. P7, P8 and P12 to P15 were found by th
        pipelines on an abort (:doc:`specification`, Montgomery array). An
        assertion in ``dau_mont`` stops every RTL simulation in such a cycle
        (``ebde835``).
-     - Every RTL simulation: the unit benches, the smoke test, sign-off's
-       ``bench``, ``coverage`` and ``mutants``. A scratch copy with
-       ``host_ready`` forced high failed sign-off's bench on the assertion.
+     - ``make prove`` (k-induction of ``dau_mont`` at four and three
+       elements, :doc:`testbench`), and every RTL simulation: the unit
+       benches, the smoke test, sign-off's ``bench``, ``coverage`` and
+       ``mutants``. A scratch copy with ``host_ready`` forced high failed
+       sign-off's bench on the assertion.
 
 Results so far
 --------------

@@ -188,7 +188,9 @@ controller guarantees this in three ways:
   controller to ``IDLE``.
 
 Every RTL simulation checks this in every cycle: an assertion in
-``dau_mont`` stops the simulation with ``$fatal``.
+``dau_mont`` stops the simulation with ``$fatal``. ``make prove`` proves it
+for every reachable state of ``dau_mont`` at four and three elements
+(:doc:`testbench`, Host port proof).
 
 Throughput
 ----------
