@@ -319,6 +319,17 @@ document come from run R14. The insertion is about half of release 1.0's,
 because releases 1.1 to 1.3 build the ``core_clk`` tree from the floorplan,
 so a chip that was balanced to release 1.0's models must be balanced again.
 
+From commit ``a4c6871`` on, ``views/`` holds the views of the 150 MHz
+grade (run R16, not yet signed off), and release 1.3's views stay at
+``c1c7459``. The grade's ``dau_func.sdc`` sets ``core_clk`` at 6.66 ns and
+keeps every port budget in ns, and its Liberty models and abstract do not
+depend on the period. A chip that runs the block at 137 MHz can therefore
+use the grade's views as they are: constrain ``core_clk`` at 7.30 ns in
+the chip's own SDC, and the block's ports keep the same budgets, with the
+block's internal paths met at the shorter period. The port-timing and
+insertion figures of this page are still release 1.3's (run R14), and they
+are not yet measured on the grade's views.
+
 .. list-table::
    :header-rows: 1
 

@@ -591,6 +591,51 @@ committed; later runs name a commit.
      - -
      - -
      - -
+   * - PE1 placement
+     - c14c1e6 with the element sum through ``dau_add32``, 6.66 ns, two threads
+     - placement (``runs/grade_150.rst``)
+     - -0.517 (11)
+     - -2.43 (11)
+     - -
+     - -
+     - -
+     - -
+   * - PE1 global route
+     - as PE1
+     - global route (``runs/grade_150.rst``)
+     - -0.220 (10)
+     - -2.94 (10)
+     - -
+     - 0 (4)
+     - -
+     - -
+   * - R16 final
+     - ``a4c6871`` (the grade on main: A1's RTL, the ECO steps of A2 and A3, hold repaired to 0.07 ns), eight threads
+     - whole flow, ECO stage and views; sign-off's checks on the final database (``runs/grade_150.rst``)
+     - +0.069 (7)
+     - 0 (7)
+     - +0.033 (7)
+     - 0 (4)
+     - -
+     - -
+   * - T1 placement
+     - ``c14c1e6`` with the entropy intake register (``runs/grade_150_trng.patch``), two threads
+     - placement (``runs/grade_150.rst``)
+     - -0.118 (11)
+     - -2.01 (11)
+     - -
+     - -
+     - -
+     - -
+   * - B8 placement
+     - ``c14c1e6`` with the sequencer's byte compare registered (``runs/grade_150_seq.patch``), two threads
+     - placement (``runs/grade_150.rst``)
+     - -0.577 (11)
+     - -5.92 (11)
+     - -
+     - -
+     - -
+     - -
    * - s3-a
      - 19:55, speed script, 33,865 cells
      - placement (own folder)
@@ -646,6 +691,9 @@ from the fitted wire values of ``flow/layer_rc.tcl``.
 
 (10) ``scripts/timing_classes.tcl`` on the global-route database with its
 route guides' parasitics, flow SDC, slow corner.
+
+(11) ``scripts/timing_classes.tcl`` on the placement database with
+placement parasitics and ideal clocks, flow SDC, slow corner.
 
 Runs B and C are recorded in ``signoff_B``, ``power`` and ``parasitics``,
 and the ECO trials on run B's routed design and run D in ``eco_stage``.

@@ -4,13 +4,14 @@ The 150 MHz grade
 The grade runs ``core_clk`` at 6.66 ns (150 MHz) at the slow corner in
 ``func``, with every other figure of the specification unchanged. The port
 budgets stay in ns, so each port path has 0.64 ns less inside the block.
-The grade is not signed off, and main keeps release 1.3 at 7.30 ns. The
-changes of the attempts below are in ``runs/grade_150.patch`` (``git diff``
-of the attempts' sources against main, made for this record), which applies
-to main. In it the period is set once, as ``period_ns`` of ``core_clk`` in
-``design.json``, which the functional SDC, synthesis's ABC target,
-``make engine-depth`` and the views read, and ``signoff/dau.toml`` gets a
-goal on ``period_ns`` of at most 6.66 ns.
+The grade is not signed off. Main holds it since commit ``c14c1e6``, with
+views from run R16 (below), and release 1.3 at 7.30 ns is built from commit
+``c1c7459``. The changes of attempts A1 to A3 are also kept in
+``runs/grade_150.patch`` (``git diff`` of the attempts' sources against
+``7bb8771``, made for this record). The period is set once, as
+``period_ns`` of ``core_clk`` in ``design.json``, which the functional SDC,
+synthesis's ABC target, ``make engine-depth`` and the views read, and
+``signoff/dau.toml`` has a goal on ``period_ns`` of at most 6.66 ns.
 
 Classes of failing endpoints are counted by ``scripts/timing_classes.tcl``
 and ``scripts/timing_classes.py``. The Tcl script times one stage's database
@@ -351,15 +352,252 @@ sources with the period at 6.66 ns, started at 19:37) had passed, by
 written. The project's own power ratios and flop-gating count were not run
 on A3.
 
+The element sum through kept adder modules (run PE1)
+----------------------------------------------------
+
+At A1's global route the processing elements' own sum (``ab_t`` to ``x``)
+failed on 11 endpoints at -0.349 ns, against M0's 2 at -0.307 ns. Timed
+stage by stage on both global-route databases (propagated clocks, route
+guides' parasitics), the worst paths are (A1 first, then M0)::
+
+                                2.126    2.126   clock network delay (propagated)
+         6    0.031    0.210    0.489    2.615 ^ u_mont/g_pe[0].u_pe/ab_t[14]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+                       0.428    0.003    8.423 ^ u_mont/g_pe[0].u_pe/x[32]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                1.956    8.616   clock network delay (propagated)
+                                        -0.349   slack (VIOLATED)
+
+                                2.100    2.100   clock network delay (propagated)
+         7    0.041    0.272    0.520    2.620 ^ u_mont/g_pe[1].u_pe/ab_t[48]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+                       0.482    0.013    8.091 ^ u_mont/g_pe[1].u_pe/x[32]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                1.687    8.347   clock network delay (propagated)
+                                        -0.307   slack (VIOLATED)
+
+The register's clock-to-output is the same in both (0.49 and 0.52 ns), and
+wire delay is below 0.05 ns. A1's data path is 0.34 ns longer (5.81 ns
+against 5.47 ns): 17 logic cells and 4 placement buffers (1.06 ns), against
+14 cells and one buffer (0.47 ns). M0's path lost 0.29 ns to skew (its
+capture clock 0.41 ns earlier, 0.13 ns of it given back as reconvergence
+pessimism), A1's 0.04 ns, which hides most of the difference in the slack.
+
+The synthesized netlists, timed in OpenSTA at the slow corner with no
+wires, show the same gap before placement. The deepest ``x`` path is
+4.222 ns in every A1 element (18 cells and 5 of ABC's buffers), against
+3.556 to 3.863 ns in M0's. Neither keeps a prefix tree. After the
+compressor's first XOR, A1's path is a chain of and-or cells (``nor3``,
+``a221oi``, ``nor4``, ``o21ai``, ``a21oi``, ``a22oi`` ...) that adds one
+group per cell, so ABC had turned the 4:2 compressor and the Kogge-Stone
+add, written flat in one module, into a carry chain. The same element
+synthesized alone with the flow's settings came out at 3.44 ns, so the
+flat form also maps differently with the design around it. The cause is
+the mapping of the flat adder, and neither the placement nor the
+accumulator.
+
+The element now sends the low 32 bits of the compressor's two rows through
+``dau_add32``, the Sklansky tree of kept halves that the SHA-256 round
+uses, and forms bit 32 from the rows' top bits and the adder's carry out.
+The compressor, the registers (232 per element), the stages and every
+result are unchanged. The new sum was proved equal to A1's form and to
+release 1.3's four-operand add for every value of ``ab_t`` and ``qn``
+(Yosys ``sat`` on miters, outside the repository); the same
+proof failed on a copy that left the carry out of bit 32, and the
+Montgomery unit bench failed on that copy too.
+
+Run PE1 is this RTL on two threads, from synthesis through global route,
+timed as above:
+
+.. list-table:: Run PE1 against run A1 at 6.66 ns, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - A1
+     - PE1
+   * - ``x``, deepest path in the synthesized netlist (ns), cells
+     - 4.222, 18 and 5 buffers
+     - 2.560, 10 and 2 buffers
+   * - products (``ab_t``, ``qn``), synthesized netlist (ns)
+     - 3.205
+     - 2.908
+   * - logic cells, flops (synthesis)
+     - 33,650, 5,536
+     - 33,134, 5,536
+   * - utilization of the outline
+     - 53.18%
+     - 53.06%
+   * - placement: ``x`` worst slack (ns), failing endpoints
+     - -0.526, 10
+     - +0.912, 0
+   * - placement: WNS, TNS (ns), failing endpoints
+     - -1.289, -5.59, 29
+     - -0.517, -2.43, 20
+   * - global route: ``x`` worst slack (ns), failing endpoints
+     - -0.349, 11
+     - +0.709, 0
+   * - global route: WNS, TNS (ns), failing endpoints
+     - -0.349, -2.24, 17
+     - -0.220, -2.94, 35
+   * - global route overflow
+     - 0
+     - 0
+
+The element's class is gone at both stages, and the accumulator's column
+carry (``x`` to ``u_acc/sum``) passes at placement as well (+0.402 ns, A1
+-0.309 ns). Other classes moved with the placement. At placement the
+worst is ``op_flag`` (-0.517 ns, A1 -0.080 ns), and at global route the
+hash unit's V and C write-back fails on 32 endpoints (-0.220 ns), which A1
+passed. The hash unit's netlist is identical to A1's and ``op_flag``'s
+deepest path is shallower after synthesis (3.408 ns, A1 3.551 ns), so
+both are placement, not logic. A1 was placed on eight threads and PE1 on
+two. The array controller and the engine's top module also mapped
+differently with their RTL unchanged: ``make engine-depth`` reads 3.290,
+3.066 and 3.229 ns, as on A1's netlist, and only the engine's buffers
+differ. ``scripts/engine_netlist.py`` now takes the hash unit's
+``dau_add32`` modules only, and gives 316 modules on both netlists.
+
+On this RTL ``tests/unit/mont/run.sh`` (four and three elements) and
+``make unit`` pass, and so do sign-off's ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` checks. The bench caught 28 of 30 mutants and
+20 of 20 in control logic, and the same two survive as in release 1.3,
+now drawn as 7 and 14. The bench's cycle counts are unchanged
+(``mul3072`` 12,405 cycles, ``verify3072`` 236,010). PE1 was not taken
+through the clock tree's hold repair, routing or the ECO stage, and this
+change is not in ``runs/grade_150.patch``.
+
+The grade on main (run R16)
+---------------------------
+
+The changes of attempts A1 to A3 are on main in commits of their own:
+the period in one place (``36e675f``), the array (``1d807f1``), the hash
+unit (``6d2882c``), the SHA-256 round adder (``924342c``), the ECO stage's
+port budgets (``4275590``) and gate enables (``88a0656``), hold repaired to
+0.07 ns in the ECO stage (``8d7880e``), the host-port assertion
+(``ebde835``), the period at 6.66 ns with its goal (``c14c1e6``) and the
+host-port proof (``4fc1825``). The gate-enable step now reports how many
+gates it drove, and the grade's aim is none.
+
+Run R16 is the flow of these sources on eight threads, through the ECO
+stage and ``make views``. Its placement, tree, routed and final base
+databases are byte-identical to run A1's, and the assertion leaves the
+synthesized netlist unchanged (compared without source attributes). The
+ECO stage entered at -0.606 ns (TNS -6.81 ns, 62 endpoints; hold
+-0.067 ns), drove the enables of the C-word 10 and 13 gates, and ended
+with its own estimate at +0.081 ns of setup and +0.070 ns of hold. It added
+352 cells and resized 53 (``scripts/eco_report.tcl``), 43 more than A3
+because of the higher hold target. The views were committed from R16
+(``a4c6871``; they name the sources of ``254d6ec``).
+
+A whole ``signoff run`` on R16's databases from a checkout of ``a4c6871``
+(run R16-so, 14 jobs) passed, among others, ``rebuilt`` (the committed
+views equal R16's), ``slack``, ``corners``, ``electrical``, ``antenna``,
+``parasitics``, ``equiv``, ``bench`` and ``coverage``:
+
+.. list-table:: Sign-off's timing at 6.66 ns, run A3 against run R16
+   :header-rows: 1
+
+   * - Figure
+     - A3
+     - R16
+   * - setup, slow corner (ns)
+     - +0.091
+     - +0.069
+   * - hold, fast corner (ns), worst endpoint
+     - +0.033, ``u_hash/u_sha256/digest[67]`` (``SCD``)
+     - +0.033, the same
+   * - next hold endpoint (ns)
+     - +0.047
+     - +0.054
+   * - ECO stage: cells added, resized
+     - 309, 53
+     - 352, 53
+
+Repairing hold to 0.07 ns lifted every hold endpoint but one above
++0.05 ns. The one left is a scan link from ``u_seq/digest_word_differs[5]``
+to the scan input of ``u_hash/u_sha256/digest[67]``, a short net that is
+not held by the channel rules. The ECO stage reads it at +0.07 ns or more
+and sign-off at +0.033 ns, so its estimate of this path's clock branches
+(the launch clock passes the three register skew buffers ``skew_39`` to
+``skew_41``) is 37 ps optimistic. Its cause was not found. Own checks on
+R16's final database: flop gating 99.42% (5,504 of 5,536 flops).
+
+Clock-gate enables in setup repair
+----------------------------------
+
+``repair_timing`` does take the enable of a clock gate as an endpoint. The
+check there is a setup arc of the gate's own Liberty model
+(``sg13g2_slgcp_1`` is a ``clock_gating_integrated_cell``, and its
+``GATE`` pin has ``setup_rising`` and ``hold_rising`` arcs to ``CLK``), not
+a gating check that OpenSTA infers. On A1's global route, ``report_checks
+-to`` the gate of C word 10 names a "clock gating-check end-point" whose
+required time is the library's setup time (-0.135 ns), and the pin is in
+the list that ``sta::endpoints`` returns. In OpenROAD's
+``src/rsz/src/RepairSetup.cc``, ``RepairSetup::repairSetup`` takes its
+violating endpoints from that list and filters them by slack alone, and
+OpenSTA's ``Search::isEndpoint`` admits any pin with an enabled timing
+check. The installed build behaves that way: in A3's ECO stage the enable
+of C word 10 was repair's worst endpoint (RSZ-0094, -0.097 ns), rebuffering
+failed on every driver of its path (RSZ-0075), and the gate's driver is an
+``o21ai_1``, which the kit has in one size only. Why rebuffering failed was
+not looked into (the log shows EST-0027 before each repair).
+
+Fixes at the causes (runs T1, PE1 and B8)
+-----------------------------------------
+
+Three RTL changes were made on the grade's sources (``c14c1e6``), each
+judged in a build of its own on two threads. None is on main: each adds
+to the RTL behind R16's views, and none has been routed.
+
+* Entropy intake (run T1, ``runs/grade_150_trng.patch``, applies to main).
+  ``trng_valid`` and ``trng_data`` go into a gated register
+  (``intake_word``, ``intake_valid``) before they reach the C words, so
+  every C-word gate enable comes from registers. ``collect_count`` and the
+  step after collection advance on the write, and ``trng_ready`` falls on
+  the edge that takes the last word. Each collection takes one cycle more
+  (``GET_CHALLENGE`` 1,305 cycles with the TRNG always valid, against
+  1,304). At placement no input reaches a gate enable: the worst enable of
+  a C-word gate is +2.478 ns (A1: +1.115 ns from ``trng_valid``). The hash
+  unit bench counts the words taken in each collection and failed on a
+  copy without the ready hold. The other inputs that drive gate enables
+  (``dapb_psel`` +0.335 ns, ``tapb_pready`` +0.808 ns, ``mbox_rsp_ready``,
+  ``mbox_req_valid``, ``ring_in_valid``, at A1's global route) were left
+  as they are.
+* Processing element sum (run PE1, ``runs/grade_150_pe.patch``, applies to
+  main), above.
+* Sequencer compare (run B8, ``runs/grade_150_seq.patch``, applies to
+  ``c14c1e6``). Each returned word's eight byte compares against the
+  expected word are registered on a gate opened by ``host_rvalid``, and
+  ``mismatch`` takes their OR one cycle later. The last word is folded in on
+  the edge that leaves ``STATE_COMPARE``, before the verdict reads
+  ``mismatch``, so no cycle is added. At placement ``mismatch`` has
+  +3.281 ns and the byte registers +0.325 ns (A1: ``mismatch`` -1.289 ns,
+  from ``read_returned`` through the index decode and the EM select into
+  the 64-bit compare). A new unit bench (``tests/unit/seq``) is in the
+  patch. This change was not committed on its branch and its record is
+  shorter than the others'.
+
+On each of T1, PE1 and B8, ``make unit`` and sign-off's ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants`` checks passed, with the
+same two surviving mutants. Placement moved the untouched classes by up to
+0.5 ns between these builds (two threads against A1's eight), so only a
+merged run can say what the three give together. That run was not made.
+
 Where the grade stands
 ----------------------
 
-The grade is not signed off. A3 is a trial: its ECO stage ran on a copy of
-A1's routed design, its views were not built, and no ``make signoff`` of a
-commit holding ``runs/grade_150.patch`` has been run. To release the grade,
-apply the patch, build the views from a run of that commit, commit them,
-and run ``make signoff`` from a clean checkout, then ``--record`` and
-``--release``. Two aims of the grade stay open whatever that run gives: the
-routed design's entry into the ECO stage (the ``mismatch`` compare, and the
-processing elements' sum at -0.349 ns at global route) and the ECO stage's
-count of changed cells.
+The grade is not signed off. Main holds it with its views (``a4c6871``),
+and sign-off's checks on run R16's databases pass as far as they ran
+(run R16-so, ``runs/README.rst``), but no ``make signoff`` from a clean
+checkout of that commit, ``--record`` or ``--release`` has been run. To
+release it:
+
+1. Clone main at the views commit and run ``make signoff`` with an empty
+   build folder (eight threads, the Makefile's ``THREADS``), then ``signoff
+   run signoff/dau.toml --release``. The flow repeats run R16 byte for byte
+   at eight threads, so the views should rebuild equal.
+2. Run the power ratios, regenerate the integration figures and pictures
+   from that run, and write release 1.4's notes.
+
+Still open whatever that run gives: the routed design's entry into the ECO
+stage (-0.606 ns on ``mismatch``, aim -0.15 ns), the ECO stage's changed
+cells (352 and 53, aim below 187 and 26), and the 3 ps of hold margin on one
+scan link. T1, PE1 and B8 address the first and the gate-enable step, and
+need a merged run through the ECO stage before they can be judged against
+R16.

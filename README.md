@@ -7,13 +7,15 @@ returns an RSASSA-PKCS1-v1_5 signature (SHA-256, exponent 65537, 1,024 to
 signature with a radix-2^16 Montgomery multiplier array over six 64 x 64
 single-port SRAMs, grants invasive, non-invasive, secure and trace enables
 and cross-trigger gates per domain, and filters the debug APB bus that
-passes through it. The core clock is 137 MHz (7.30 ns) and the register
-ring runs at 50 MHz, asynchronous to it.
+passes through it. The core clock is 137 MHz (7.30 ns), 150 MHz (6.66 ns) in
+the grade that main now builds, and the register ring runs at 50 MHz,
+asynchronous to it.
 
 ![Cells of the final layout by unit, with the six SRAMs (run R14)](runs/dau_units.png)
 
-**Status: signed off (SIGNOFF PASS), release 1.3, every specification
-target met.** Release 1.3 runs the SHA-256 engine at two rounds every three
+**Status: release 1.3 (7.30 ns) signed off (SIGNOFF PASS), every
+specification target met; the 150 MHz grade on main is not signed off
+yet (below).** Release 1.3 runs the SHA-256 engine at two rounds every three
 core cycles, keeps the round's adders as modules through synthesis, and
 holds the frozen outline in the flow. Run R14, `make signoff` from a clean
 checkout of commit `c1c7459` (`runs/signoff_R14.rst`), ended in **SIGNOFF
@@ -23,12 +25,14 @@ signoff/dau.toml --release` after it in **SIGNOFF PASS** with 31 (release
 power is 34.08% of full load (limit 40%), idle 2.85%. Release notes:
 `doc/release.rst`.
 
-The 150 MHz grade (`core_clk` at 6.66 ns, everything else of the
-specification unchanged) is not signed off. Its third attempt, a trial
-whose changes are in `runs/grade_150.patch`, passed sign-off's timing,
-clock, electrical and antenna checks at 6.66 ns (setup +0.091 ns, hold
-+0.033 ns), but no `make signoff` of a commit holding it has been run (see
-Open and `runs/grade_150.rst`). Main builds release 1.3 at 7.30 ns.
+Main now holds the 150 MHz grade (`core_clk` at 6.66 ns, every other
+figure of the specification unchanged), which is **not signed off yet**.
+Its RTL, flow and views are on main from commit `c14c1e6` on, with views
+from run R16 (`a4c6871`). Sign-off's checks on run R16's databases passed
+as far as they ran at the time of writing (setup +0.069 ns, hold +0.033 ns,
+committed views equal to the rebuilt ones; `runs/grade_150.rst`), but no
+`make signoff` from a clean checkout, `--record` or `--release` of it has
+been run. Release 1.3 (7.30 ns) is built from commit `c1c7459`.
 
 Releases 1.0 (built from commit `9310043`, run H), 1.1 (`d9dc36f`, run R12)
 and 1.2 (`589a3b1`, run R13) stay buildable from their commits; their figures are in
@@ -43,6 +47,7 @@ are in `doc/release.rst`.
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock at the slow corner (func), signed off | 7.30 ns, setup slack >= 0 | +0.133 ns | sign-off `slack` |
+| 150 MHz grade, main from `c14c1e6` (not signed off) | 6.66 ns, setup >= 0, hold >= +0.03 ns | +0.069 ns setup, +0.033 ns hold (run R16-so on `a4c6871`) | sign-off `slack`, `runs/grade_150.rst` |
 | Hold, every corner and mode | >= 0 | +0.038 ns (fast) | sign-off `slack` |
 | 3,072-bit multiply x elements | <= 38,800 | 12,405 x 3 = 37,215 | bench `workload` |
 | Processing elements | 3 to 6 | 3 | bench `workload` |
@@ -80,26 +85,27 @@ Open:
   and synthesis only and is not in the release.
 - The engine's logic outside its round adders still maps differently with
   edits elsewhere, within 0.04 ns of depth (`runs/synth_order.rst`).
-- The 150 MHz grade (`core_clk` 6.66 ns). Its RTL, constraint and flow
-  changes are in `runs/grade_150.patch` (not on main). The attempts, each
-  routed and timed by sign-off's `parasitics`, `slack`, `clocks` and
-  `electrical` checks at 6.66 ns (`runs/grade_150.rst`):
+- The 150 MHz grade (`core_clk` 6.66 ns) is on main but not signed off.
+  Its attempts, each timed by sign-off at 6.66 ns (`runs/grade_150.rst`):
 
-  | Attempt | Change | Best figure at sign-off | Limiting path |
+  | Run | Change | Sign-off setup / hold | Limiting path |
   |---|---|---|---|
-  | M0 | release 1.3's RTL and flow, period 6.66 ns | all four pass; setup +0.003 ns, hold +0.019 ns (below the grade's +0.03 ns) | column-carry loop, `u_mont/first_p[6]` to `u_mont/u_acc/carry[11]` |
-  | A1 | prefix and carry-save structures in the array, V update operands a cycle ahead, Sklansky round adder | setup -0.104 ns (2 endpoints), hold +0.036 ns; global route -0.349 ns with 17 endpoints (M0: -0.396 ns, 97) | `trng_valid` to the clock gates of C words 10 and 13 |
-  | A2 | A1, and the ECO stage counts the port budgets again after moving clocks | setup -0.103 ns (2 endpoints), hold +0.033 ns; the ECO stage now reads the path within 6 ps of sign-off | the same two clock gates, on which repair changed nothing |
-  | A3 | A2, and the ECO stage drives short clock-gate enables with a `buf_8` beside their drivers | all five checks pass (timing, clocks, electrical, antenna, parasitics): setup +0.091 ns, hold +0.033 ns | none failing; the routed design enters the ECO stage at -0.606 ns (`u_seq` `mismatch`), and the stage changes 362 cells |
+  | M0 | release 1.3's RTL and flow, period 6.66 ns | +0.003 / +0.019 ns (hold below the grade's +0.03 ns) | column-carry loop |
+  | A1 | prefix and carry-save structures in the array, V update operands a cycle ahead, Sklansky round adder | -0.104 / +0.036 ns | `trng_valid` to the clock gates of C words 10 and 13 |
+  | A2 | A1, and the ECO stage counts the port budgets again after moving clocks | -0.103 / +0.033 ns | the same two gates |
+  | A3 | A2, and the ECO stage drives short clock-gate enables | +0.091 / +0.033 ns | none failing |
+  | R16 | main at `a4c6871`: A3, hold repaired to 0.07 ns in the ECO stage, the whole flow and views | +0.069 / +0.033 ns | hold on one scan link, `digest_word_differs[5]` to `digest[67]` |
 
-  What limited A1 and A2 was the input budget into clock-gate enables: an
-  input keeps 2.6 ns of the period, the gate's clock arrives early, and the
-  enable net of a gate placed at its registers ran about 500 um from a
-  weak driver, and no repair step changed it. Still open for
-  the grade: a clean `make signoff`, `--record` and `--release` of a
-  commit with the patch and its views; the routed design's entry into the
-  ECO stage (aim -0.15 ns); and the stage's changed cells (aim below
-  release 1.3's 187 added and 26 resized).
+  Still open: `make signoff` from a clean checkout of `a4c6871` or a later
+  views commit, `--record` and `--release`, then power, integration figures,
+  pictures and release notes at 6.66 ns; the routed design's entry into the
+  ECO stage (-0.606 ns on the sequencer's `mismatch`, aim -0.15 ns); the
+  stage's changed cells (352 added and 53 resized, aim below release 1.3's
+  187 and 26); the hold margin of 3 ps on that scan link. Fixes at the
+  causes of the entry and of the gate-enable step (runs T1, PE1 and B8,
+  `runs/grade_150_trng.patch`, `runs/grade_150_pe.patch`,
+  `runs/grade_150_seq.patch`) pass the unit benches and sign-off's
+  function checks and were judged at placement only.
 
 Mutants 6 and 13 survive and cannot be seen at the ports
 (`doc/testbench.rst`).
