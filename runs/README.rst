@@ -627,6 +627,15 @@ committed; later runs name a commit.
      - -
      - -
      - -
+   * - M1 global route
+     - ``78faaa7`` with the RTL of T1, PE1 and B8 merged, four threads
+     - global route (``runs/grade_150.rst``)
+     - -0.292 (10)
+     - -1.76 (10)
+     - -
+     - 0 (4)
+     - -
+     - -
    * - B8 placement
      - ``c14c1e6`` with the sequencer's byte compare registered (``runs/grade_150_seq.patch``), two threads
      - placement (``runs/grade_150.rst``)

@@ -486,9 +486,15 @@ because of the higher hold target. The views were committed from R16
 (``a4c6871``; they name the sources of ``254d6ec``).
 
 A whole ``signoff run`` on R16's databases from a checkout of ``a4c6871``
-(run R16-so, 14 jobs) passed, among others, ``rebuilt`` (the committed
-views equal R16's), ``slack``, ``corners``, ``electrical``, ``antenna``,
-``parasitics``, ``equiv``, ``bench`` and ``coverage``:
+(run R16-so, 14 jobs, started at 01:55) had passed 28 checks by 02:36:
+``rebuilt`` (the committed views equal R16's), ``lock``, ``design``,
+``size``, ``structure``, ``placement``, ``crossings``, ``antenna``,
+``bench``, ``equiv``, ``grid``, ``macros``, ``coverage``, ``parasitics``,
+``electrical``, ``slack``, ``corners``, ``exceptions``, ``constrained``,
+``clocks``, ``sdc``, ``routing``, ``gatesim``, ``mutants``, ``power``,
+``ir``, ``rtl`` and ``lvs``. ``drc``, ``goals``, ``faults`` and ``levels``
+had not ended when this record was written (``drc`` took 100 minutes on
+A3's GDS and passed there, run A3-drc). No check had failed.
 
 .. list-table:: Sign-off's timing at 6.66 ns, run A3 against run R16
    :header-rows: 1
@@ -516,7 +522,11 @@ not held by the channel rules. The ECO stage reads it at +0.07 ns or more
 and sign-off at +0.033 ns, so its estimate of this path's clock branches
 (the launch clock passes the three register skew buffers ``skew_39`` to
 ``skew_41``) is 37 ps optimistic. Its cause was not found. Own checks on
-R16's final database: flop gating 99.42% (5,504 of 5,536 flops).
+R16's final database: flop gating 99.42% (5,504 of 5,536 flops), idle
+power 2.89% and hashing power 33.64% of full load (``scripts/power_ratio.py``;
+release 1.3: 2.85% and 34.08%). Full load draws 53.08 mW at 150 MHz
+(standard cells 36.61 mW, SRAMs 16.48 mW), against 48.2 mW at 137 MHz in
+release 1.3 (33.16 and 15.03 mW).
 
 Clock-gate enables in setup repair
 ----------------------------------
@@ -576,8 +586,34 @@ to the RTL behind R16's views, and none has been routed.
 On each of T1, PE1 and B8, ``make unit`` and sign-off's ``lock``,
 ``design``, ``bench``, ``coverage`` and ``mutants`` checks passed, with the
 same two surviving mutants. Placement moved the untouched classes by up to
-0.5 ns between these builds (two threads against A1's eight), so only a
-merged run can say what the three give together. That run was not made.
+0.5 ns between these builds (two threads against A1's eight), so they
+were merged in run M1 (main at ``78faaa7`` with the three patches' RTL, four
+threads, through global route, no overflow):
+
+.. list-table:: Failing setup endpoints at global route, slow corner, run A1 against run M1
+   :header-rows: 1
+
+   * - Class
+     - A1
+     - M1
+   * - processing elements (``ab_t`` to ``x``)
+     - 11, -0.349 ns
+     - none
+   * - column carry (``first_p`` to ``u_acc/word``)
+     - none
+     - 15, -0.270 ns, 16 levels
+   * - array controller (``sub_first_p[3]`` to ``wdata``)
+     - 2, -0.124 ns
+     - 5, -0.292 ns, 14 levels
+   * - sequencer ``mismatch``, clock-gate enables from inputs
+     - 1 enable, -0.012 ns
+     - none
+   * - all: WNS, TNS, endpoints
+     - -0.349 ns, -2.24 ns, 17
+     - -0.292 ns, -1.76 ns, 20
+
+M1 was not routed or taken through the ECO stage, so its entry into the
+ECO stage is not known.
 
 Where the grade stands
 ----------------------
