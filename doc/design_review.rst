@@ -246,13 +246,16 @@ results measured so far follow the table. P7, P8 and P12 to P15 were found by th
        not change the mapping (7.30, 6.66 and 5.00 ns gave one netlist).
        Inputs keep 2.6 ns of the period into clock-gate enables whose gates
        sit at their registers.
-     - Not in a release. The trial in ``runs/grade_150.patch`` writes the
-       structure into the RTL (carry-save layers and prefix adders in the
-       array, the V update's operands a cycle ahead, the round adder as a
-       Sklansky tree of kept halves), makes the ECO stage count the port
-       budgets again after it moves clocks, and drives short clock-gate
-       enables by a buffer beside their drivers. The grade stays open.
-     - ``runs/grade_150.rst`` (runs M0, S5 and A1 to A3).
+     - Release 1.4. The RTL takes the structure (carry-save layers and
+       prefix adders in the array, the V update's operands a cycle ahead,
+       the round adder as a Sklansky tree of kept halves; ``1d807f1``,
+       ``6d2882c``, ``924342c``), the ECO stage counts the port budgets
+       again after it moves clocks, drives short clock-gate enables and
+       repairs hold to 0.07 ns. Inputs into gate enables, the element sum
+       and the sequencer's compare are fixed at their causes in run M1,
+       which is not in a release.
+     - Run R17 (release 1.4, ``runs/signoff_R17.rst``); ``runs/grade_150.rst``
+       (runs M0, S5, A1 to A3, R16, M1, M2).
    * - P15
      - moderate
      - The 150 MHz array controller selects its write data by the

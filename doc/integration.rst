@@ -36,12 +36,12 @@ outline, so you can plan the floorplan of your chip from it.
 The flow keeps this outline whatever the synthesized area is, and
 ``make outline`` reports the utilization that synthesis gives inside it,
 (standard-cell area + macro area) / core area with every flop counted as
-its scan flop. For the netlist of release 1.3 (run R14) this is 52.80%,
-with 684,900 um2 of standard cells and 302,935 um2 of SRAMs (release 1.2:
-52.84%). The step stops with an error when the standard cells need more
+its scan flop. For the netlist of release 1.4 (run R17) this is 53.18%,
+with 691,900 um2 of standard cells and 302,935 um2 of SRAMs (release 1.3:
+52.80%). The step stops with an error when the standard cells need more
 than the placement density (``PLACE_DENSITY``, 0.60) of the core less the
-SRAMs and their 2 um halos. Run R14's cells need 44.26% of the
-1,547,365 um2 that this leaves.
+SRAMs and their 2 um halos. Run R17's cells need 44.71% of the
+1,547,365 um2 that this leaves (release 1.3: 44.26%).
 
 Every signal pin is a single shape on the die edge. The pins on the west and
 east edges are on Metal3, and those on the north and south edges on Metal2.
@@ -76,7 +76,7 @@ block's outputs.
      - Output load
    * - ``mbox_*``
      - west
-     - ``core_clk`` (7.30 ns)
+     - ``core_clk`` (6.66 ns; 7.30 ns in release 1.3)
      - 3.3 ns
      - 3.3 ns
      - 20 fF
@@ -161,7 +161,8 @@ at 1, and every budget is 40% of the period. The loads are the same as in
 Clocks
 ------
 
-``core_clk`` (137 MHz) and ``ring_clk`` (50 MHz) are asynchronous to each
+``core_clk`` (150 MHz in release 1.4, 137 MHz in release 1.3) and
+``ring_clk`` (50 MHz) are asynchronous to each
 other and may come from unrelated sources. The block's constraints set no
 clock groups. The data crossing is one four-phase handshake between the ring
 node and the register file, constrained by a maximum delay of one
@@ -302,8 +303,9 @@ without them does not report a violation.
 The block's static IR drop limit is 3% of the supply on each rail, measured
 from its TopMetal1 pins. This is the block's share of the chip's limit only.
 The drop in your grid down to those pins adds to it, so your budget must
-leave room for both. The worst static drop that sign-off measured in run R14
-(release 1.3) was 0.12% (1.42 mV) on VDD and 0.14% (1.67 mV) on VSS, with ideal supplies on
+leave room for both. The worst static drop that sign-off measured in run R17
+(release 1.4, at 150 MHz) was 0.10% (1.25 mV) on VDD and 0.13% (1.55 mV) on VSS (run R14,
+release 1.3: 0.12% and 0.14%), with ideal supplies on
 every TopMetal1 supply pin and the activity of the ``workload`` window.
 
 Hand-off views
@@ -311,24 +313,24 @@ Hand-off views
 
 ``make views`` builds the views from the final routed database into
 ``build/views/``. :doc:`views` describes how they are made and checked. The
-LEF, Liberty and SDC files of release 1.3 are those committed in ``views/``
-at its build commit ``c1c7459``: run R14, the clean ``make signoff`` of that
-commit, built them again byte for byte (``runs/signoff_R14.rst``), and
-:doc:`release` gives the SHA-256 sum of every view. The figures in this
-document come from run R14. The insertion is about half of release 1.0's,
-because releases 1.1 to 1.3 build the ``core_clk`` tree from the floorplan,
-so a chip that was balanced to release 1.0's models must be balanced again.
+LEF, Liberty and SDC files of release 1.4 are those committed in ``views/``
+at its build commit ``a56ddcb`` (committed from run R16 in ``a4c6871``):
+run R17, the clean ``make signoff`` of that commit, built them again byte
+for byte (``runs/signoff_R17.rst``), and :doc:`release` gives the SHA-256
+sum of every view. The figures in this document come from run R17. Release
+1.3's views stay at its build commit ``c1c7459``.
 
-From commit ``a4c6871`` on, ``views/`` holds the views of the 150 MHz
-grade (run R16, not yet signed off), and release 1.3's views stay at
-``c1c7459``. The grade's ``dau_func.sdc`` sets ``core_clk`` at 6.66 ns and
-keeps every port budget in ns, and its Liberty models and abstract do not
-depend on the period. A chip that runs the block at 137 MHz can therefore
-use the grade's views as they are: constrain ``core_clk`` at 7.30 ns in
-the chip's own SDC, and the block's ports keep the same budgets, with the
-block's internal paths met at the shorter period. The port-timing and
-insertion figures of this page are still release 1.3's (run R14), and they
-are not yet measured on the grade's views.
+Release 1.4's ``dau_func.sdc`` sets ``core_clk`` at 6.66 ns and keeps every
+port budget in ns, and its Liberty models and abstract do not depend on
+the period. A chip that runs the block at 137 MHz can therefore use release
+1.4's views as they are: constrain ``core_clk`` at 7.30 ns in the chip's
+own SDC, and the block's ports keep the same budgets, with the block's
+internal paths met at the shorter period. The mean ``core_clk`` insertion
+at the registers is 2.163 ns at the slow corner (release 1.3: 2.161 ns), and
+the port registers lie 0.047 to 0.358 ns before the mean (release 1.3:
+0.019 to 0.322 ns), within the 0.5 ns that sign-off allows, so a chip
+balanced to release 1.3 needs no new balance, but its timing must be run
+again with the new models, whose arcs change with the netlist.
 
 .. list-table::
    :header-rows: 1

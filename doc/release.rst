@@ -5,6 +5,163 @@ Each release is named by the commit that it is built from and the commit
 that records its sign-off run. Release 1.0 can still be built from its own
 commit.
 
+Release 1.4
+-----------
+
+Release 1.4 of ``dau_top`` is the 150 MHz grade: ``core_clk`` at 6.66 ns
+in ``func``, with every other figure of the specification held (ring
+20 ns, shift 40 ns, uncertainty 220 and 50 ps, port budgets in ns,
+latencies in cycles, three processing elements, the frozen outline, the
+locked limits and testbench). It is built from commit ``a56ddcb`` and
+recorded by commit ``@@RECORD``. The last commit that changed what the
+views are built from is ``254d6ec``, which the views' headers name; the
+views were committed from run R16 in ``a4c6871``, and the commits after it
+add records and documents only.
+
+What changed against release 1.3, one commit each (README, RTL freeze):
+
+- the period in one place (``design.json``, read by the SDC, synthesis and
+  the views; ``36e675f``) and the ``period_ns`` goal at 6.66 ns
+  (``c14c1e6``);
+- the Montgomery array's prefix carry and carry-save accumulation
+  (``1d807f1``), the hash unit's V update with its operands a cycle ahead
+  (``6d2882c``) and a Sklansky SHA-256 round adder (``924342c``);
+- the ECO stage counts the port budgets again after its register skew
+  passes (``4275590``), drives short clock-gate enables and reports how
+  many it drove (``88a0656``), and repairs hold to 0.07 ns (``8d7880e``);
+- an assertion on the array's host port in every RTL simulation
+  (``ebde835``) and its proof by k-induction, ``make prove`` (``4fc1825``).
+
+Run R17 made the release figures: ``make signoff`` in a fresh clone of
+``a56ddcb`` with an empty build folder, on eight threads (the Makefile's
+``THREADS``), with no change to its checkout, followed in the same clone by
+``signoff run signoff/dau.toml --release`` (``runs/signoff_R17.rst``).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dau.toml --record`` of run R17 ended in **SIGNOFF
+PASS** with 30 checks passed, and ``signoff run signoff/dau.toml
+--release`` after it was still running when this was written (its ``record`` check
+compares every figure with ``runs/signoff.csv``, and it plants the
+release-only fault too). The ``period_ns`` goal of ``signoff/dau.toml``
+holds ``core_clk`` at no more than 6.66 ns. Signed off are:
+
+- the RTL against the specification's testbench, its coverage and mutants,
+  and the netlist against the RTL (``bench``, ``coverage``, ``mutants``,
+  ``rtl``, ``equiv``, ``gatesim``);
+- timing in ``func`` and ``shift`` at the slow, typical and fast corners
+  with sign-off's own extraction, ``core_clk`` at 6.66 ns: setup +0.069 ns
+  at the slow corner, hold +0.033 ns at the fast corner; clocks, port
+  budgets, electrical limits, constraints and exceptions;
+- the layout: placement and macros, the power grid and IR drop (0.10% on
+  VDD, 0.13% on VSS), routing, antennas, the kit's DRC deck, LVS, and the
+  frozen outline of 1,729.44 x 1,152.90 um;
+- the planted faults of ``signoff/dau.toml`` and the committed views, which
+  equal the rebuilt ones.
+
+The project's own checks on run R17 passed: no TopMetal2 shape, floorplan
+as specified, no unknown control output after reset, nine scan chains that
+flush with no enable rise on exit, 99.42% of flops behind clock gates
+(5,504 of 5,536), idle power 2.89% and hashing power 33.64% of full load
+(:doc:`power`).
+
+.. list-table:: Release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run R14, 7.30 ns)
+     - Release 1.4 (run R17, 6.66 ns)
+   * - setup at the slow corner, hold at the fast corner (ns)
+     - +0.133, +0.038
+     - +0.069, +0.033
+   * - ECO stage: entry setup (ns), cells added, resized
+     - -0.329, 187, 26
+     - -0.606, 352, 53
+   * - ``core_clk`` mean register insertion, slow / typical / fast (ns)
+     - 2.161 / 1.374 / 0.925
+     - 2.163 / 1.375 / 0.927
+   * - port registers against the mean, slow corner (ns)
+     - -0.322 to -0.019
+     - -0.358 to -0.047
+   * - full load (mW): standard cells, SRAMs
+     - 33.16, 15.03 (137 MHz)
+     - 36.61, 16.48 (150 MHz)
+   * - idle and hashing power, share of full load
+     - 2.85%, 34.08%
+     - 2.89%, 33.64%
+   * - utilization at synthesis in the frozen outline
+     - 52.80%
+     - 53.18%
+
+Run R17's databases, from synthesis to the final database, are
+byte-identical to those of run R16, the flow run whose views are
+committed (final database SHA-1 ``81becd03``).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Run M1, the RTL fixes T1, PE1 and B8 merged, closes with better figures
+  than release 1.4 (sign-off setup +0.121 ns, hold +0.062 ns; ECO entry
+  -0.250 ns, 157 cells added and 9 resized), but it was built from a
+  checkout with uncommitted patches on four threads, and it is not
+  released (``runs/grade_150.rst``). Releasing it needs its RTL on main,
+  views from a flow run on eight threads and a clean ``make signoff``.
+- The ECO stage's aims for this release are missed: entry -0.606 ns
+  against -0.15 ns, and 352 added and 53 resized cells against release
+  1.3's 187 and 26 (``runs/eco_stage.rst``). Run M1 meets the cell aim and
+  misses the entry aim (-0.250 ns).
+- The hold margin is 3 ps over the grade's +0.03 ns on one scan link
+  (``u_seq/digest_word_differs[5]`` to ``u_hash/u_sha256/digest[67]``).
+  The ECO stage reads it at +0.07 ns on the extraction of the routed
+  design, which its clock-driver steps have changed by then (run P-hold,
+  ``runs/grade_150.rst``); a hold round on the final extraction is not in
+  the flow.
+
+Views
+~~~~~
+
+The LEF, both Liberty files and both SDC files are committed in ``views/``
+(from commit ``a4c6871``), and the sign-off command's ``rebuilt`` check
+compares them with each rebuild. Runs R16 and R17 gave these SHA-256 sums:
+
+.. code-block:: text
+
+   6ae1ec889b078c564277ea40eed968ad504f59450cf12665a4acef717e7b1111  dau_func.sdc
+   7e7b5e83c653d0591cad94b04654f08838729925a5f288ac83e23da132318243  dau_shift.sdc
+   623776e5bd148822b40e3a62d47e79d78ae9876351a3ad1a456a672e0e101d12  dau_top.gds
+   f16683a804d126f3f5f66d8aad9323ce2e4a807067c811a6475ce4f571d65bca  dau_top.lef
+   6f1dc414b0859f0bf624a9130eb5d65958dad082aa3ff5c8f054d6617abbeac3  dau_top.v
+   8d46faf4094387cc07847acd2dd6450ae525401ca56e40ad1b2f6341e7ac44e3  dau_top_fast.lib
+   fd67ca476396f3f56bd5f2c327c1975d999d4758c9043afe53b1c685426d97f3  dau_top_fast.spef
+   ad2126b2e938237ebd69326d2be38534f5708b59a79055cf537503071420beec  dau_top_slow.lib
+   3377e6cf6a4afe8c6fc7f46af98070ac5d5f9bc089b0039671b8a92381a71330  dau_top_slow.spef
+
+The timing models change with the netlist and the period: a chip must run
+its timing again with them. A chip that runs the block at 137 MHz uses
+them with ``core_clk`` at 7.30 ns in its own SDC (:doc:`integration`).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The timing margins are thin: setup +0.069 ns at the slow corner on the
+  sequencer's ``mismatch`` register, which the ECO stage mends with six
+  register skew buffers, and hold +0.033 ns at the fast corner on one scan
+  link.
+- The hash latencies of release 1.3 hold: a 512-bit block takes 106 core
+  cycles and ``GET_CHALLENGE`` 1,305 to 1,311 (:doc:`interface`).
+- The sign-off ``rtl`` check proves all but 2 of 18,372 compare points;
+  ``u_mont.product_sum[15]`` and ``u_mont.q_sum[15]`` rest on 20,000
+  random cycles.
+- ``make prove`` proves the array's host-port invariant at four and three
+  elements, not in ``make unit`` or CI.
+- The engine's logic outside its round adders still maps differently with
+  unrelated edits, within 0.04 ns of depth (``runs/synth_order.rst``).
+- The weaknesses of release 1.2 below on DRC coverage, static IR drop,
+  glitch-free power and the two surviving mutants still hold; in this
+  draw they are numbered 8 and 14 (:doc:`testbench`).
+- No silicon exists: every figure comes from the layout and its models.
+
 Release 1.3
 -----------
 

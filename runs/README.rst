@@ -618,6 +618,33 @@ committed; later runs name a commit.
      - 0 (4)
      - -
      - -
+   * - R17 final
+     - ``a56ddcb`` (release 1.4), eight threads, clean clone
+     - ``make signoff`` and ``--release`` (``runs/signoff_R17.rst``); databases and views byte-identical to R16's
+     - +0.069 (7)
+     - 0 (7)
+     - +0.033 (7)
+     - 0 (4)
+     - -
+     - -
+   * - M1 final
+     - as M1 global route, four threads
+     - routed, ECO stage; sign-off's ``parasitics``, ``slack``, ``clocks``, ``electrical`` (``runs/grade_150.rst``)
+     - +0.121 (7)
+     - 0 (7)
+     - +0.062 (7)
+     - 0 (4)
+     - -
+     - -
+   * - M2 final
+     - ``a56ddcb`` with M1's RTL, eight threads
+     - routed, ECO stage; every database byte-identical to M1's (final database SHA-1 ``72d0beaa``), so its figures are M1's
+     - +0.121 (7)
+     - 0 (7)
+     - +0.062 (7)
+     - 0 (4)
+     - -
+     - -
    * - T1 placement
      - ``c14c1e6`` with the entropy intake register (``runs/grade_150_trng.patch``), two threads
      - placement (``runs/grade_150.rst``)

@@ -503,3 +503,73 @@ resized cells include three clock drivers sized up to ``buf_16`` (the
 stage's log in run V13). Sign-off read +0.133 ns setup and
 +0.038 ns hold (``signoff run --only parasitics,slack,clocks,electrical``
 on run V13's final database, all four passed), both above release 1.2's.
+
+Release 1.4, the 150 MHz grade (run R16)
+----------------------------------------
+
+Release 1.4 times ``core_clk`` at 6.66 ns. Its array, hash V update and
+SHA-256 round adder are those of run A1 (``runs/grade_150.rst``), and the
+ECO stage gained three steps: it counts the port budgets again after the
+register skew passes (``4275590``), drives short clock-gate enables with a
+``buf_8`` and reports how many it drove (``88a0656``), and repairs hold to
+0.07 ns (``8d7880e``). Run R16 is the flow of commit ``a4c6871`` on eight
+threads, the thread count of the release run, and its routed design is
+byte-identical to run A1's; run R17, the release run, repeated every
+database of R16 byte for byte. ``scripts/eco_report.tcl`` read the entry on
+sign-off's extraction of the routed design and the cells that the stage
+changed:
+
+.. list-table:: The ECO stage's entry and changes, release 1.3 against runs A1 and R16
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run V13, 7.30 ns)
+     - A1 (6.66 ns)
+     - Release 1.4 (run R16, 6.66 ns)
+   * - setup at entry (ns), TNS (ns), endpoints
+     - -0.329, -3.798, 47
+     - -0.606, -6.807, 62
+     - -0.606, -6.807, 62
+   * - hold at entry (ns), TNS (ns), endpoints
+     - +0.015, 0.000, 0
+     - -0.067, -0.067, 2
+     - -0.067, -0.067, 2
+   * - worst setup endpoint at entry
+     - ``u_mont/op_flag``
+     - ``u_seq/mismatch``
+     - ``u_seq/mismatch``
+   * - cells added, resized, removed
+     - 187, 26, 0
+     - 314, 35, 0
+     - 352, 53, 0
+   * - clock-gate enables driven by the guard step
+     - (no such step)
+     - (no such step)
+     - 2 (C words 10 and 13)
+   * - the stage's own estimate at its end, setup / hold (ns)
+     - +0.111 / +0.051
+     - +0.017 / +0.051
+     - +0.081 / +0.070
+   * - sign-off, setup / hold (ns)
+     - +0.133 / +0.038
+     - -0.104 / +0.036
+     - +0.069 / +0.033
+   * - worst setup endpoint at sign-off
+     - ``u_mont/u_acc/carry[11]``
+     - the clock gates of C words 10 and 13 (``trng_valid``)
+     - ``u_seq/mismatch``, then the C-word gate enable at +0.087
+
+The aims for release 1.4 were an entry no worse than -0.15 ns and fewer
+changed cells than release 1.3's stage. Both are missed: the entry is
+-0.606 ns on the sequencer's ``mismatch`` register, which the stage mends
+with six register skew buffers, and the stage adds 352 cells and resizes 53.
+Of the 165 cells over release 1.3's count, the higher hold target
+(0.07 ns) accounts for 43, the difference between runs A3 and R16 on the
+same routed design. The other 122 were not traced to their causes one by
+one; the entry has 62 failing endpoints in place of 47. The causes of
+the entry and of the guard step were fixed in the RTL in runs T1, PE1 and
+B8, which are not in release 1.4. With them, run M1 enters the stage at
+-0.250 ns (TNS -2.179 ns, 19 endpoints; hold -0.111 ns, 2 endpoints), the
+stage adds 157 cells and resizes 9, drives no gate enable, and sign-off
+reads +0.121 ns setup and +0.062 ns hold (``runs/grade_150.rst``): the cell
+aim is met there, the entry aim is not.

@@ -519,9 +519,8 @@ Repairing hold to 0.07 ns lifted every hold endpoint but one above
 +0.05 ns. The one left is a scan link from ``u_seq/digest_word_differs[5]``
 to the scan input of ``u_hash/u_sha256/digest[67]``, a short net that is
 not held by the channel rules. The ECO stage reads it at +0.07 ns or more
-and sign-off at +0.033 ns, so its estimate of this path's clock branches
-(the launch clock passes the three register skew buffers ``skew_39`` to
-``skew_41``) is 37 ps optimistic. Its cause was not found. Own checks on
+and sign-off at +0.033 ns. Run P-hold (below) found where the two part.
+Own checks on
 R16's final database: flop gating 99.42% (5,504 of 5,536 flops), idle
 power 2.89% and hashing power 33.64% of full load (``scripts/power_ratio.py``;
 release 1.3: 2.85% and 34.08%). Full load draws 53.08 mW at 150 MHz
@@ -612,28 +611,128 @@ threads, through global route, no overflow):
      - -0.349 ns, -2.24 ns, 17
      - -0.292 ns, -1.76 ns, 20
 
-M1 was not routed or taken through the ECO stage, so its entry into the
-ECO stage is not known.
+Run M1 through the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M1's global-route database was then routed and taken through the ECO stage
+(``make eco``, four threads, the same checkout), and sign-off timed its
+final database (``signoff run --only parasitics,slack,clocks,electrical``;
+all four passed):
+
+.. list-table:: The ECO stage and sign-off, release 1.3, run R16 (release 1.4) and run M1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run V13, 7.30 ns)
+     - R16 (6.66 ns)
+     - M1 (6.66 ns)
+   * - ECO entry: setup (ns), TNS (ns), endpoints
+     - -0.329, -3.798, 47
+     - -0.606, -6.807, 62
+     - -0.250, -2.179, 19
+   * - ECO entry: hold (ns), endpoints
+     - +0.015, 0
+     - -0.067, 2
+     - -0.111, 2
+   * - cells added, resized, removed
+     - 187, 26, 0
+     - 352, 53, 0
+     - 157, 9, 0
+   * - clock-gate enables driven by the guard step
+     - (no such step)
+     - 2
+     - 0
+   * - the stage's own estimate at its end, setup / hold (ns)
+     - +0.111 / +0.051
+     - +0.081 / +0.070
+     - +0.171 / +0.071
+   * - sign-off setup, slow corner (ns), worst endpoint
+     - +0.133
+     - +0.069, ``u_seq/mismatch``
+     - +0.121, ``fuse_device_id[55]`` to ``u_mailbox/mbox_rsp_data[23]``
+   * - sign-off hold, fast corner (ns), worst endpoint
+     - +0.038
+     - +0.033, scan link to ``digest[67]``
+     - +0.062, scan link to ``digest[41]``
+
+With the three fixes the entry improves from -0.606 to -0.250 ns, still
+short of the aim of -0.15 ns, and the stage changes 166 cells, below
+release 1.3's 213 (aim met), with no gate enable left for the guard step
+(aim met). Sign-off reads M1 better than R16 by 52 ps of setup and 29 ps of
+hold. M1 is not released: it was built on four threads from a checkout
+with the three patches applied and not committed, and releasing it needs
+the RTL on main in reviewed steps, views from a flow run at the release's
+thread count and a clean ``make signoff`` of that commit, which did not fit
+beside release 1.4's run R17. Run M2 repeated M1's flow from commit
+``a56ddcb`` with the same patches on eight threads, and every database,
+from synthesis to the ECO stage's final one, is byte-identical to M1's
+(final SHA-1 ``72d0beaa``), so M1's figures are those of eight threads too.
+
+Run P-hold: the hold margin on the scan link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run P-hold timed the scan link ``u_seq/digest_word_differs[5]`` to
+``u_hash/u_sha256/digest[67]/SCD`` on run R16's final database in OpenROAD
+sessions of its own, at the fast corner:
+
+.. list-table:: Hold on the scan link, run R16's final database (run P-hold)
+   :header-rows: 1
+
+   * - Session
+     - Hold slack (ns)
+   * - fast corner alone, ``dau_shift.sdc``, sign-off's final extraction
+     - +0.0332 (sign-off: +0.0332)
+   * - fast corner alone, ``dau_flow.sdc``, the same extraction
+     - +0.0332
+   * - three corners, as the ECO stage loads them, either SDC
+     - +0.0332
+   * - three corners, ``dau_flow.sdc``, the extraction of the routed design
+       that the ECO stage starts from
+     - +0.0621
+
+The corner set and the SDC do not cause the gap; the parasitics do. The
+launch clock runs ``ct_reg_124``, ``ct_leaf_839`` to the register. In the
+routed design ``ct_reg_124`` is a ``buf_8`` with eight leaf drivers on its
+net (254 fF at the fast corner); the ECO stage's clock-driver steps made it
+a ``buf_16`` with three (162 fF in the final extraction). On the old
+extraction ``ct_leaf_839`` reads 0.161 ns, on the new one 0.129 ns, and
+the launch arrives 33 ps earlier. The stage times a net whose pins it
+changed on its own wire estimate (``dau_annotate_net``) and a net it did not
+change on the old extraction, and in both cases it read this branch slower
+than the final layout: the hold that it repaired to 0.07 ns on this link
+was never there. Estimating the branch in the probe the stage's way read
++0.24 ns, so the probe did not reproduce the stage's own figure exactly.
+
+A stage that closes hold with margin on such a branch needs the final
+extraction: a second round after ``signoff run --only parasitics`` on the
+ECO's result, repairing only hold, is the fix that follows from this, and
+it is not in the flow. Release 1.4 keeps the +0.033 ns, above the grade's
++0.03 ns.
 
 Where the grade stands
 ----------------------
 
-The grade is not signed off. Main holds it with its views (``a4c6871``),
-and sign-off's checks on run R16's databases pass as far as they ran
-(run R16-so, ``runs/README.rst``), but no ``make signoff`` from a clean
-checkout of that commit, ``--record`` or ``--release`` has been run. To
-release it:
+Release 1.4 is the grade, signed off: run R17, ``make signoff`` from a clean
+clone of ``a56ddcb`` on eight threads, ended in SIGNOFF PASS with every own
+check passing, and ``--release`` after it (``runs/signoff_R17.rst``,
+``doc/release.rst``). Its databases and views are run R16's, byte for byte.
 
-1. Clone main at the views commit and run ``make signoff`` with an empty
-   build folder (eight threads, the Makefile's ``THREADS``), then ``signoff
-   run signoff/dau.toml --release``. The flow repeats run R16 byte for byte
-   at eight threads, so the views should rebuild equal.
-2. Run the power ratios, regenerate the integration figures and pictures
-   from that run, and write release 1.4's notes.
+Open after it:
 
-Still open whatever that run gives: the routed design's entry into the ECO
-stage (-0.606 ns on ``mismatch``, aim -0.15 ns), the ECO stage's changed
-cells (352 and 53, aim below 187 and 26), and the 3 ps of hold margin on one
-scan link. T1, PE1 and B8 address the first and the gate-enable step, and
-need a merged run through the ECO stage before they can be judged against
-R16.
+1. Release from M1's RTL, whose run closes with better figures (setup
+   +0.121 ns, hold +0.062 ns, ECO entry -0.250 ns, 157 cells added and 9
+   resized, no gate enable driven). Steps: commit the RTL of
+   ``runs/grade_150_trng.patch``, ``runs/grade_150_pe.patch`` and the RTL
+   part of ``runs/grade_150_seq.patch`` one at a time with their freeze
+   rows, design review rows and the cycle that T1 adds in
+   ``doc/specification.rst`` and ``doc/interface.rst`` (M1's checkout holds
+   these edits); run ``make unit`` and sign-off's ``lock``, ``design``,
+   ``bench``, ``coverage`` and ``mutants`` on the merged RTL (they passed
+   on M2's checkout, with the same two survivors); run the flow on eight
+   threads and ``make views``, commit the views, then ``make signoff`` from
+   a clean checkout and ``--release``.
+2. The ECO entry aim (-0.15 ns) is missed by M1 too: its worst entry paths
+   are the column carry and ``sub_first_p`` to ``wdata`` (run M1 at global
+   route, above).
+3. A hold round on the final extraction in the ECO stage (run P-hold).
+
