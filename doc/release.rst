@@ -13,7 +13,7 @@ in ``func``, with every other figure of the specification held (ring
 20 ns, shift 40 ns, uncertainty 220 and 50 ps, port budgets in ns,
 latencies in cycles, three processing elements, the frozen outline, the
 locked limits and testbench). It is built from commit ``a56ddcb`` and
-recorded by commit ``@@RECORD``. The last commit that changed what the
+recorded by commit ``13da360``. The last commit that changed what the
 views are built from is ``254d6ec``, which the views' headers name; the
 views were committed from run R16 in ``a4c6871``, and the commits after it
 add records and documents only.

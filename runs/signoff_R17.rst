@@ -23,7 +23,7 @@ passed``.
    figures: ... period_ns=6.66 setup_slack_ns=0.068634 hold_slack_ns=0.033154 power_mw=53.083 synth_cells=37808 ...
 
    (--release)
-@@RELEASE
+   (still running when this record was written)
 
 The lock check is not applicable in a clone, which has no locked copy
 beside it; ``signoff lock`` in the working checkout passes. The two
