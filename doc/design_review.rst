@@ -131,8 +131,15 @@ results measured so far follow the table. P7, P8 and P12 to P15 were found by th
      - The outcome of a lock during a forwarded APB access was undefined.
      - A started target transfer is held until ``tapb_pready`` and the
        debugger gets ``PSLVERR`` and zero data. An approved access that has
-       not started is cancelled.
-     - Bench run ``apb``.
+       not started is cancelled. Only a lock does this: a new grant that
+       removes the permission of a forwarded access leaves its answer to the
+       target.
+     - Bench run ``apb``. The filter's unit bench (``tests/unit/ctrl``,
+       ``apb_tb``): a lock in each cycle from forwarding to ``tapb_pready``,
+       a lock followed by a new grant, and a narrower grant without a lock
+       in each of those cycles. The top-level smoke test
+       (``tests/unit/top``): a forwarded read and a forwarded write held on
+       ``tapb_*`` across a ``SIGNATURE`` that removes their permission.
    * - P6
      - serious
      - With the filter's second stage on the root gate, the first APB access

@@ -406,12 +406,18 @@ than the same access would complete on a target connected directly, with
 the same number of wait states. This holds for the first access after any
 idle time too.
 
-The permissions are read when the filter registers the request. A lock that
-arrives before the access appears on ``tapb_*`` cancels it, and it completes as
-a blocked access. A lock that arrives after the access has appeared on
-``tapb_*`` does not end it on the target side: ``tapb_psel`` stays high until
+The permissions are read when the filter registers the request. A later
+change of grant that is not a lock, such as a ``SIGNATURE`` that grants fewer
+permissions, does not change an access that the filter has forwarded: the
+target's ``PRDATA`` and ``PSLVERR`` reach the debugger. A lock (a ``LOCK``
+message or a ``CONTROL.LOCK`` write) that clears the permission registers
+before the filter registers the request cancels the access, and it completes
+as a blocked access. A lock in any core cycle from the one in which the
+filter forwards the access to the one in which ``tapb_pready`` completes it
+does not end it on the target side: ``tapb_psel`` stays high until
 ``tapb_pready``, as APB requires, but the debugger gets ``PSLVERR`` = 1 and
-``PRDATA`` = 0.
+``PRDATA`` = 0, also when a new grant follows the lock before the target
+answers.
 
 While ``test_mode`` is high, and until the first core clock edge after the
 core reset synchronizer has released, ``tapb_psel`` and ``tapb_penable`` are

@@ -274,6 +274,10 @@ simulation, not by this bench, and the test pins of the clock gates only
 act on what those chains shift. Whether every clock gate passes the clock
 while ``test_mode`` and ``scan_en`` are high is not seen at the ports, and
 the bench binds nothing inside ``dut``, so only that simulation checks it.
+The bench holds no forwarded APB access across a ``SIGNATURE`` that narrows
+the grant without a lock; the APB filter's unit bench (``tests/unit/ctrl``)
+and the top-level smoke test (``tests/unit/top``) do, and check that the
+target's answer reaches the debugger.
 
 Hash unit bench
 ---------------

@@ -4,6 +4,7 @@ module dau_apb_filter (
   input  logic        rst_n,
   input  logic        test_en,
   input  logic        bus_enable,
+  input  logic        lock,
   input  logic [63:0] permissions,
 
   input  logic        dapb_psel,
@@ -44,7 +45,6 @@ module dau_apb_filter (
   logic        east_clk;
   logic        east_psel;
   logic        east_penable;
-  logic        east_allowed;
   logic        east_denied;
   logic        complete;
   logic        control_enable;
@@ -116,7 +116,6 @@ module dau_apb_filter (
   end
 
   // East transfer control
-  assign east_allowed   = allowed(permissions, tapb_paddr[15:13], tapb_pwrite, tapb_pprot[1]);
   assign complete       = east_penable & tapb_pready;
   assign control_enable = request_valid | east_psel | response_ready;
 
@@ -142,13 +141,16 @@ module dau_apb_filter (
     end
   end
 
-  // Note a lock during a forwarded transfer
+  // Note a lock from the cycle that forwards a transfer until its completion
+  // Only a lock ends a forwarded transfer in an error. A new grant that no
+  // longer allows it does not, since the permissions are read when the
+  // request is registered.
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       east_denied <= 1'b0;
     end else if (forward) begin
-      east_denied <= 1'b0;
-    end else if (east_psel && !east_allowed) begin
+      east_denied <= lock;
+    end else if (east_psel && lock) begin
       east_denied <= 1'b1;
     end
   end
@@ -163,7 +165,7 @@ module dau_apb_filter (
       response_error <= 1'b1;
     end else if (complete) begin
       response_ready <= 1'b1;
-      response_error <= tapb_pslverr | east_denied | ~east_allowed;
+      response_error <= tapb_pslverr | east_denied | lock;
     end else begin
       response_ready <= 1'b0;
       response_error <= 1'b0;
@@ -182,7 +184,7 @@ module dau_apb_filter (
   always_ff @(posedge response_clk or negedge rst_n) begin
     if (!rst_n) begin
       response_data <= '0;
-    end else if (block || east_denied || !east_allowed) begin
+    end else if (block || east_denied || lock) begin
       response_data <= '0;
     end else begin
       response_data <= tapb_prdata;

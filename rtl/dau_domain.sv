@@ -16,6 +16,8 @@ module dau_domain (
   output logic        ring_lock_ack,
   output logic        ring_lock,
 
+  // high in each cycle whose closing edge clears the permission registers by a lock
+  output logic        lock_any,
   output logic [63:0] permissions,
 
   output logic [7:0]  dom_invasive_en,
@@ -28,7 +30,6 @@ module dau_domain (
   logic        lock_sync;
   logic        lock_hold;
   logic        lock_valid;
-  logic        lock_any;
   logic        bank_enable;
   logic        bank_clk;
   logic        output_pending;

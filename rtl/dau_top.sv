@@ -90,6 +90,7 @@ module dau_top #(
   logic        seq_busy;
   logic        seq_clock_on;
   logic        lock_header;
+  logic        lock_any;
   logic        header_valid;
   logic [7:0]  header_opcode;
   logic [15:0] header_count;
@@ -432,6 +433,7 @@ module dau_top #(
     .ring_lock_request  (ring_lock_request),
     .ring_lock_ack      (ring_lock_ack),
     .ring_lock          (ring_lock),
+    .lock_any           (lock_any),
     .permissions        (permissions),
     .dom_invasive_en    (dom_invasive_en),
     .dom_noninvasive_en (dom_noninvasive_en),
@@ -445,6 +447,7 @@ module dau_top #(
     .rst_n        (core_rst_sync_n),
     .test_en      (test_en),
     .bus_enable   (core_func_ready),
+    .lock         (lock_any),
     .permissions  (permissions),
     .dapb_psel    (dapb_psel),
     .dapb_penable (dapb_penable),

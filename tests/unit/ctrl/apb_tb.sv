@@ -6,6 +6,7 @@ module apb_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        bus_enable = 1'b0;
+  logic        lock = 1'b0;
   logic [63:0] permissions = '0;
 
   logic        dapb_psel = 1'b0;
@@ -40,6 +41,7 @@ module apb_tb;
     .rst_n       (rst_n),
     .test_en     (1'b0),
     .bus_enable  (bus_enable),
+    .lock        (lock),
     .permissions (permissions),
     .dapb_psel   (dapb_psel),
     .dapb_penable(dapb_penable),
@@ -243,30 +245,55 @@ module apb_tb;
     check(slverr && rdata == 32'h2010_dfef, "target error not returned");
   endtask
 
+  // A lock as the permission registers take it: high for one cycle, whose
+  // closing edge clears the registers. Called between clock edges.
+  task automatic lock_pulse();
+    lock = 1'b1;
+    @(posedge clk);
+    #0.5;
+    lock = 1'b0;
+    permissions = 64'h0;
+  endtask
+
   task automatic test_locks();
     logic [31:0] rdata;
     logic        slverr;
     integer      added;
     integer      transfers_before;
+    logic        in_window;
 
-    $display("locks: a lock before the access appears on tapb cancels it");
-    for (integer when = 0; when < 2; when++) begin
-      permissions = 64'hffff_ffff_ffff_ffff;
-      transfers_before = transfers;
-      fork
-        apb_access(1'b1, 32'h0000_6000, 32'h1, 3'b010, 1'b0, rdata, slverr, added);
-        begin
-          @(posedge clk);
-          repeat (when) @(posedge clk);
-          #1;
-          check(!tapb_psel && (when == 0 || u_filter.request_valid), "lock placed outside the window before tapb");
-          permissions = 64'h0;
-        end
-      join
-      check(transfers == transfers_before && slverr && rdata == 32'h0, "lock transfers_before tapb did not cancel the access");
-    end
+    $display("locks: a lock before the filter forwards the access cancels it");
+    permissions = 64'hffff_ffff_ffff_ffff;
+    transfers_before = transfers;
+    fork
+      apb_access(1'b1, 32'h0000_6000, 32'h1, 3'b010, 1'b0, rdata, slverr, added);
+      begin
+        @(posedge clk);
+        #1;
+        check(!tapb_psel && !u_filter.request_valid, "lock placed outside the setup cycle");
+        lock_pulse();
+      end
+    join
+    check(transfers == transfers_before && slverr && rdata == 32'h0, "lock before forwarding did not cancel the access");
 
-    $display("locks: a lock during a forwarded access");
+    $display("locks: a lock in the cycle that forwards the access");
+    permissions = 64'hffff_ffff_ffff_ffff;
+    wait_states = 2;
+    transfers_before = transfers;
+    fork
+      apb_access(1'b0, 32'h0000_6000, 32'h1, 3'b010, 1'b0, rdata, slverr, added);
+      begin
+        @(posedge clk);
+        @(posedge clk);
+        #1;
+        check(!tapb_psel && u_filter.request_valid, "lock placed outside the forwarding cycle");
+        lock_pulse();
+      end
+    join
+    check(transfers == transfers_before + 1, "transfer forwarded with a lock not held to pready on tapb");
+    check(slverr && rdata == 32'h0, "lock in the forwarding cycle not answered with PSLVERR and zero data");
+
+    $display("locks: a lock during a forwarded access, up to the cycle of pready");
     for (integer when = 0; when < 6; when++) begin
       permissions = 64'hffff_ffff_ffff_ffff;
       wait_states = 4;
@@ -277,11 +304,71 @@ module apb_tb;
           @(posedge tapb_psel);
           repeat (when) @(posedge clk);
           #1;
-          permissions = 64'h0;
+          check(tapb_psel && (when < 5 || tapb_pready), "lock placed outside the forwarded transfer");
+          lock_pulse();
         end
       join
       check(transfers == transfers_before + 1, "locked transfer not held to pready on tapb");
       check(slverr && rdata == 32'h0, "lock during a forwarded access not answered with PSLVERR and zero data");
+    end
+
+    $display("locks: a lock, then a new grant, during a forwarded access");
+    permissions = 64'hffff_ffff_ffff_ffff;
+    transfers_before = transfers;
+    fork
+      apb_access(1'b1, 32'h0000_6000, 32'h1, 3'b010, 1'b0, rdata, slverr, added);
+      begin
+        @(posedge tapb_psel);
+        @(posedge clk);
+        #1;
+        lock_pulse();
+        @(posedge clk);
+        #0.5;
+        permissions = 64'hffff_ffff_ffff_ffff;
+        in_window = tapb_psel && !tapb_pready;
+        check(in_window, "new grant placed outside the forwarded transfer");
+      end
+    join
+    check(transfers == transfers_before + 1, "locked transfer not held to pready on tapb");
+    check(slverr && rdata == 32'h0, "lock followed by a new grant not answered with PSLVERR and zero data");
+    wait_states = 0;
+  endtask
+
+  // A new grant that removes the permission of a forwarded access, with no
+  // lock, leaves its answer to the target
+  task automatic test_grants();
+    logic [31:0] rdata;
+    logic        slverr;
+    integer      added;
+    integer      transfers_before;
+    logic [31:0] address;
+    logic [63:0] narrowed;
+
+    $display("grants: a narrower grant during a forwarded access, no lock");
+    for (integer kind = 0; kind < 4; kind++) begin
+      for (integer when = 0; when < 6; when++) begin
+        // kind 0 and 2 read, 1 and 3 write; 0 and 1 lose only their own domain, 2 and 3 every domain
+        address  = 32'h0000_6004;
+        narrowed = kind[1] ? 64'h0 : 64'hffff_ffff_00ff_ffff;
+        permissions = 64'hffff_ffff_ffff_ffff;
+        wait_states = 4;
+        transfers_before = transfers;
+        fork
+          apb_access(kind[0], address, 32'h7e00_0000 | when, 3'b010, 1'b0, rdata, slverr, added);
+          begin
+            @(posedge tapb_psel);
+            repeat (when) @(posedge clk);
+            #1;
+            check(tapb_psel && (when < 5 || tapb_pready), "grant placed outside the forwarded transfer");
+            permissions = narrowed;
+          end
+        join
+        check(transfers == transfers_before + 1, "transfer under a narrowed grant not completed on tapb");
+        check(last_paddr == address && last_pwrite == kind[0], "transfer under a narrowed grant changed");
+        check(!kind[0] || last_pwdata == (32'h7e00_0000 | when), "write data under a narrowed grant changed");
+        check(slverr == address[4] && rdata == {address[15:0], ~address[15:0]},
+              $sformatf("target response not returned after a narrower grant (kind %0d, cycle %0d)", kind, when));
+      end
     end
     wait_states = 0;
   endtask
@@ -334,6 +421,7 @@ module apb_tb;
     test_domains();
     test_latency();
     test_locks();
+    test_grants();
     test_reset();
     if (errors == 0) begin
       $display("apb_tb: PASS (%0d checks)", checks);

@@ -44,6 +44,7 @@ module ring_tb;
   logic [63:0] grant_permissions = '0;
   logic        fail_increment = 1'b0;
   logic [7:0]  mod_len;
+  logic        lock_any;
   logic [63:0] permissions;
   logic [7:0]  dom_invasive_en;
   logic [7:0]  dom_noninvasive_en;
@@ -139,6 +140,7 @@ module ring_tb;
     .ring_lock_request (lock_request),
     .ring_lock_ack     (lock_ack),
     .ring_lock         (ring_lock),
+    .lock_any          (lock_any),
     .permissions       (permissions),
     .dom_invasive_en   (dom_invasive_en),
     .dom_noninvasive_en(dom_noninvasive_en),

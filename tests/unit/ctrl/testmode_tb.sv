@@ -24,6 +24,7 @@ module testmode_tb;
   logic        core_rst_tree_n;
   logic        enable_mask_n;
   logic        seq_grant;
+  logic        lock_any;
   logic [63:0] permissions;
   logic        ring_lock_ack;
   logic        ring_lock;
@@ -98,6 +99,7 @@ module testmode_tb;
     .ring_lock_request (1'b0),
     .ring_lock_ack     (ring_lock_ack),
     .ring_lock         (ring_lock),
+    .lock_any          (lock_any),
     .permissions       (permissions),
     .dom_invasive_en   (dom_invasive_en),
     .dom_noninvasive_en(dom_noninvasive_en),
@@ -111,6 +113,7 @@ module testmode_tb;
     .rst_n       (core_rst_tree_n),
     .test_en     (test_en),
     .bus_enable  (enable_mask_n),
+    .lock        (lock_any),
     .permissions (permissions),
     .dapb_psel   (1'b0),
     .dapb_penable(1'b0),

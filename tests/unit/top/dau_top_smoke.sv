@@ -71,6 +71,13 @@ module dau_top_smoke;
   longint      cycle;
   logic [31:0] response [0:15];
   int          response_length;
+  longint      payload_done_cycle;
+  logic        payload_done;
+  longint      response_latency;
+  int          target_transfers;
+  logic [31:0] target_paddr;
+  logic [31:0] target_pwdata;
+  logic        target_pwrite;
 
   always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
   always #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
@@ -156,11 +163,14 @@ module dau_top_smoke;
       send_word(key_words[first + i]);
     end
     last = cycle;
+    payload_done_cycle = cycle;
+    payload_done = 1'b1;
     mbox_rsp_ready = 1'b1;
     while (!mbox_rsp_valid) begin
       @(negedge core_clk);
     end
     finish = cycle;
+    response_latency = finish - last;
     receive_response();
     $display("  %s: %0d cycles from header to response, %0d after the last payload word", name, finish - start, finish - last);
   endtask
@@ -194,6 +204,16 @@ module dau_top_smoke;
     status = answer[3];
   endtask
 
+  // APB target: answers at once unless a test holds tapb_pready low
+  always @(posedge core_clk) begin
+    if (tapb_psel && tapb_penable && tapb_pready) begin
+      target_transfers <= target_transfers + 1;
+      target_paddr     <= tapb_paddr;
+      target_pwdata    <= tapb_pwdata;
+      target_pwrite    <= tapb_pwrite;
+    end
+  end
+
   function automatic logic [63:0] enables();
     logic [63:0] value;
     for (int d = 0; d < 8; d++) begin
@@ -205,6 +225,97 @@ module dau_top_smoke;
     end
     return value;
   endfunction
+
+  // Debugger access that the target holds across a change of grant
+  // The target keeps tapb_pready low until the enables show the new grant,
+  // then 300 more cycles, and answers PSLVERR = 0 and PRDATA = 0xc35278cd.
+  // held reports that the access was on tapb_* with its own fields when the
+  // grant changed.
+  task automatic apb_held(input logic write, input logic [31:0] address, input logic [31:0] data,
+                          input logic [63:0] grant, output logic [31:0] rdata, output logic slverr,
+                          output logic held);
+    int waited;
+    tapb_pready = 1'b0;
+    @(negedge core_clk);
+    dapb_psel    = 1'b1;
+    dapb_penable = 1'b0;
+    dapb_pwrite  = write;
+    dapb_paddr   = address;
+    dapb_pwdata  = data;
+    dapb_pstrb   = 4'hf;
+    dapb_pprot   = 3'b010;
+    @(negedge core_clk);
+    dapb_penable = 1'b1;
+    waited = 0;
+    while (!(tapb_psel && tapb_penable) && waited < 10) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    held = tapb_psel && tapb_penable && tapb_paddr == address && tapb_pwrite == write &&
+           tapb_pprot == 3'b010 && (!write || tapb_pwdata == data) && enables() != grant;
+    waited = 0;
+    while (enables() != grant && waited < 10000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    held = held && enables() == grant && tapb_psel && tapb_penable;
+    repeat (300) @(negedge core_clk);
+    tapb_prdata  = 32'hc352_78cd;
+    tapb_pslverr = 1'b0;
+    tapb_pready  = 1'b1;
+    @(negedge core_clk);
+    waited = 0;
+    while (!dapb_pready && waited < 10) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    rdata  = dapb_prdata;
+    slverr = dapb_pslverr | ~dapb_pready;
+    @(negedge core_clk);
+    dapb_psel    = 1'b0;
+    dapb_penable = 1'b0;
+    tapb_prdata  = '0;
+  endtask
+
+  // A session whose SIGNATURE grants challenge k's permissions while a
+  // debugger access forwarded under the previous grant waits on tapb_*
+  // The access starts about 100 cycles before the verification ends, timed
+  // by the previous SIGNATURE's latency at the same modulus length.
+  task automatic session_held(input int k, input logic write, input logic [31:0] address,
+                              input logic [31:0] data);
+    logic [31:0] rdata;
+    logic        slverr;
+    logic        held;
+    int          transfers_before;
+    longint      latency;
+    latency = response_latency;
+    message("GET_CHALLENGE", 32'h0100_0002, challenge_base(k), 2);
+    check("challenge header", 64'(response[0]), 64'h0100_000c);
+    message("LOAD_KEY", {16'h0200, 16'(2 + 4 * modulus_words)}, blob_base, 2 + 4 * modulus_words);
+    check("key header", 64'(response[0]), 64'h0200_0000);
+    transfers_before = target_transfers;
+    payload_done = 1'b0;
+    fork
+      message("SIGNATURE", {16'h0300, 16'(2 * modulus_words)}, challenge_base(k) + 14, 2 * modulus_words);
+      begin
+        wait (payload_done);
+        while (cycle < payload_done_cycle + latency - 100) begin
+          @(negedge core_clk);
+        end
+        apb_held(write, address, data, challenge_permissions(k), rdata, slverr, held);
+      end
+    join
+    check("signature header", 64'(response[0]), 64'h0300_0000);
+    check("enables after grant", enables(), challenge_permissions(k));
+    check("access on tapb_* across the grant", 64'(held), 64'd1);
+    check("target completed the access once", 64'(target_transfers - transfers_before), 64'd1);
+    check("target's PSLVERR to the debugger", 64'(slverr), 64'd0);
+    if (write) begin
+      check("write performed by the target", {31'd0, target_pwrite, target_pwdata}, {31'd1, data});
+    end else begin
+      check("target's PRDATA to the debugger", 64'(rdata), 64'hc352_78cd);
+    end
+  endtask
 
   // Watchdog
   initial begin
@@ -229,6 +340,9 @@ module dau_top_smoke;
     passed = 0;
     failed = 0;
     cycle  = 0;
+    target_transfers = 0;
+    payload_done = 1'b0;
+    response_latency = 0;
 
     // Load the vectors
     if (!$value$plusargs("key=%s", key_file)) begin
@@ -423,6 +537,30 @@ module dau_top_smoke;
     check("FAIL_COUNT", 64'(value), 64'd3);
     ring_access(1'b0, 5'h02, 8'h00, value, status);
     check("STATUS", 64'(value), 64'h30);
+
+    // A SIGNATURE that narrows the grant, with no lock, while a forwarded
+    // read (domain 2, P0 to P1) and then a forwarded write (domain 0, P1 to
+    // P2) wait on tapb_*: the target's answer reaches the debugger
+    $display("grant narrowed during forwarded accesses");
+    #50ns;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #100ns;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (4) @(negedge core_clk);
+    ring_access(1'b1, 5'h03, 8'(modulus_words), value, status);
+    check("MOD_LEN write status", 64'(status), 64'h00);
+    base = challenge_base(0);
+    message("GET_CHALLENGE", 32'h0100_0002, base, 2);
+    check("challenge header", 64'(response[0]), 64'h0100_000c);
+    message("LOAD_KEY", {16'h0200, 16'(2 + 4 * modulus_words)}, blob_base, 2 + 4 * modulus_words);
+    check("key header", 64'(response[0]), 64'h0200_0000);
+    message("SIGNATURE", {16'h0300, 16'(2 * modulus_words)}, base + 14, 2 * modulus_words);
+    check("signature header", 64'(response[0]), 64'h0300_0000);
+    check("enables after grant", enables(), challenge_permissions(0));
+    session_held(1, 1'b0, 32'ha384_4bf0, 32'h0);
+    session_held(2, 1'b1, 32'h5a5a_1234, 32'h6b0e_91d4);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
