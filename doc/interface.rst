@@ -356,7 +356,9 @@ Locks
 
 A lock clears every permission register and ends the open session. A
 verification in progress is aborted, and its ``SIGNATURE`` response has
-status ``ERR_LOCKED``.
+status ``ERR_LOCKED``; for a ring lock, its header is offered within 10
+``core_clk`` cycles of the ``ring_clk`` edge that captures the
+``CONTROL.LOCK`` data byte.
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +424,9 @@ answers.
 While ``test_mode`` is high, and until the first core clock edge after the
 core reset synchronizer has released, ``tapb_psel`` and ``tapb_penable`` are
 low. While the core is in reset, ``dapb_pready`` is low, so an access waits.
+It is filtered as a new access from the third rising edge of ``core_clk``
+after ``core_rst_n`` rises and, since no grant survives the reset, completes
+as a blocked access.
 
 Register ring
 -------------
@@ -455,14 +460,18 @@ frame with a hop count of zero is served by this node. Bytes that the node
 forwards leave ``ring_out_data`` two ``ring_clk`` cycles after they arrive.
 
 The node holds a served frame until the access is done, then sends the
-answer as four bytes on consecutive cycles. The ring controller must send
+answer as four bytes on consecutive cycles; at the rated clocks the first
+answer byte leaves at most 10 ``ring_clk`` cycles after the fourth byte
+arrived. The ring controller must send
 the next frame only after the previous one has returned, so that one frame
 is in flight. Bytes that arrive while the node holds a frame are dropped. A
 served frame that ends before its fourth byte performs no access and is
-forwarded as received.
+forwarded as received: the node sends its bytes on consecutive cycles, the
+first leaving ``ring_out_data`` at most four ``ring_clk`` cycles after the
+last byte arrived.
 
-While the core is in reset, a served frame gets status 0x01 at once and no
-access is made. An access that is in the crossing when the core reset
+While the core is in reset, a served frame gets status 0x01 at once, and
+byte 2 as for status 0x02, and no access is made. An access that is in the crossing when the core reset
 arrives also gets status 0x01, and whether it took effect before the reset
 is not defined, because the reset returns every register to its reset value
 anyway.

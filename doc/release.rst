@@ -42,9 +42,9 @@ What is signed off
 
 ``signoff run signoff/dau.toml --record`` of run R17 ended in **SIGNOFF
 PASS** with 30 checks passed, and ``signoff run signoff/dau.toml
---release`` after it was still running when this was written (its ``record`` check
-compares every figure with ``runs/signoff.csv``, and it plants the
-release-only fault too). The ``period_ns`` goal of ``signoff/dau.toml``
+--release`` after it was ended by a machine stop before its verdict (its
+``record`` check compares every figure with ``runs/signoff.csv``, and it
+plants the release-only fault too), so release 1.4 has no release verdict. The ``period_ns`` goal of ``signoff/dau.toml``
 holds ``core_clk`` at no more than 6.66 ns. Signed off are:
 
 - the RTL against the specification's testbench, its coverage and mutants,

@@ -197,6 +197,8 @@ Throughput
 
 With four elements a row takes m cycles and there are s = 4m rows, so a
 multiply takes 4m^2 cycles plus the pipeline fill and the final subtraction.
+With four elements an odd m adds one idle cycle to each row, at most 188
+cycles (m = 47).
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +214,11 @@ multiply takes 4m^2 cycles plus the pipeline fill and the final subtraction.
      - 12,933
 
 With three elements a digit gearbox feeds three of every four digits and
-repacks the results, so a row of 192 digits takes 64 cycles. The idle cycle
-for odd m adds at most 188 cycles (m = 47) and does not apply at 3,072 bits.
+repacks the results, and a row is padded to a multiple of eight cycles. With
+three elements a row takes 8 x ceil(m/6) cycles, which is 64 at m = 43 to
+48: 24 at m = 16 to 18 and 32 at m = 19 to 24, so a multiply at m = 22 takes
+2,881 cycles (88 rows of 32 and the fill and final subtraction), not the
+4m/3 cycles a row that the digit rate alone would give.
 
 Five or six elements cannot hold the scaled limit with these memories. Their
 limits of 7,760 and 6,466 cycles need s^2 / limit = 36,864 / 7,760 = 4.75

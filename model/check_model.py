@@ -411,6 +411,26 @@ def check_session():
     response = model.request([0x03000000 | 2 * m] + signatures[0], lock_during=True)
     check("lock during verification", response == [0x03070000] and model.grants == 0 and model.fail_count == 0)
 
+    # A lock applies whatever the status of the message it arrives with, and
+    # ERR_FORMAT and ERR_SEQUENCE keep their place ahead of ERR_LOCKED
+    for name, words, status in (
+            ("unknown opcode", [0x7F000001, 0], 0x7F010000),
+            ("GET_CHALLENGE with COUNT 3", [0x01000003, 0, 0, 0], 0x01010000),
+            ("LOAD_KEY with a wrong COUNT", [0x02000001, 0], 0x02010000),
+            ("LOAD_KEY out of sequence", [0x02000000 | (2 + 4 * m)] + [0] * (2 + 4 * m), 0x02020000),
+            ("SIGNATURE out of sequence", [0x03000000 | 2 * m] + signatures[0], 0x03020000)):
+        model.core_reset(trng)
+        model.ring_write(dm.REG_MOD_LEN, m)
+        get_challenge(model, 0)
+        load_key(model)
+        send_signature(model, signatures[0])
+        granted = model.grants
+        if name != "SIGNATURE out of sequence" and name != "LOAD_KEY out of sequence":
+            get_challenge(model, 1)
+        response = model.request(words, lock_during=True)
+        check("lock with %s" % name, granted != 0 and response == [status] and model.grants == 0
+              and model.session == dm.SESSION_IDLE)
+
     # Check FAIL_COUNT saturation and clear, with a longer TRNG stream
     stream = random.Random(6)
     model.core_reset([stream.getrandbits(32) for _ in range(12 + 8 * 260)])

@@ -450,7 +450,11 @@ class DauModel:
         self.grants = 0
         self.end_session()
 
-    def end_session(self):
+    def end_session(self, lock=False):
+        # A lock that arrives with the message clears the grants too, whatever
+        # the message's status
+        if lock:
+            self.grants = 0
         self.session = SESSION_IDLE
         self.session_m = None
         self.challenge = None
@@ -481,6 +485,9 @@ class DauModel:
             self.lock()
             status, response = OK, []
         else:
+            # An unknown opcode keeps the session, unless a lock arrives with it
+            if lock_during:
+                self.lock()
             status, response = ERR_FORMAT, []
 
         if status in (ERR_KEY, ERR_RANGE, ERR_SIGNATURE):
@@ -490,7 +497,7 @@ class DauModel:
 
     def get_challenge(self, payload, lock_during):
         if len(payload) != 2:
-            self.end_session()
+            self.end_session(lock_during)
             return ERR_FORMAT, []
 
         # A lock while waiting for entropy does not abort the challenge
@@ -511,11 +518,11 @@ class DauModel:
         m = self.mod_len
         m_in_range = MOD_LEN_MIN <= m <= MOD_LEN_MAX
         if m_in_range and len(payload) != 2 + 4 * m:
-            self.end_session()
+            self.end_session(lock_during)
             return ERR_FORMAT, []
 
         if self.session != SESSION_CHALLENGE:
-            self.end_session()
+            self.end_session(lock_during)
             return ERR_SEQUENCE, []
 
         if lock_during:
@@ -542,11 +549,11 @@ class DauModel:
     def signature(self, payload, lock_during):
         # Without an accepted key there is no session length to check COUNT against
         if self.session == SESSION_KEY and len(payload) != 2 * self.session_m:
-            self.end_session()
+            self.end_session(lock_during)
             return ERR_FORMAT, []
 
         if self.session != SESSION_KEY:
-            self.end_session()
+            self.end_session(lock_during)
             return ERR_SEQUENCE, []
 
         if lock_during:

@@ -23,7 +23,8 @@ passed``.
    figures: ... period_ns=6.66 setup_slack_ns=0.068634 hold_slack_ns=0.033154 power_mw=53.083 synth_cells=37808 ...
 
    (--release)
-   (still running when this record was written)
+   (no verdict: the machine stopped during the run, after drc and the
+   checks before faults had passed, and its log was lost)
 
 The lock check is not applicable in a clone, which has no locked copy
 beside it; ``signoff lock`` in the working checkout passes. The two

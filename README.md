@@ -13,12 +13,13 @@ and 137 MHz (7.30 ns) in release 1.3, and the register ring runs at
 
 ![Cells of the final layout by unit, with the six SRAMs (run R17)](runs/dau_units.png)
 
-**Status: release 1.4, the 150 MHz grade (`core_clk` 6.66 ns), signed off
-(SIGNOFF PASS), every other figure of the specification held; release 1.3
-(7.30 ns) stays signed off.** Run R17, `make signoff` from a clean checkout
+**Status: release 1.3 (7.30 ns) is signed off. Release 1.4, the 150 MHz
+grade (`core_clk` 6.66 ns), passed `make signoff` but not `--release`,
+whose run did not finish.** Run R17, `make signoff` from a clean checkout
 of commit `a56ddcb` on eight threads (`runs/signoff_R17.rst`), ended in
-**SIGNOFF PASS** with 30 checks passed and every own check passing, and
-`signoff run signoff/dau.toml --release` after it was still running when this was written (release 1.4 is not signed off until it passes). Setup is
+**SIGNOFF PASS** with 30 checks passed and every own check passing; the
+`signoff run signoff/dau.toml --release` run after it was ended by a machine
+stop before its verdict, so release 1.4 has no release verdict. Setup is
 +0.069 ns at the slow corner and hold +0.033 ns at the fast corner; hashing
 power is 33.64% of full load (limit 40%), idle 2.89%, and full load is
 53.08 mW at 150 MHz. Release notes: `doc/release.rst`.
@@ -39,7 +40,7 @@ given. Earlier releases' figures are in `doc/release.rst`.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, 150 MHz grade (release 1.4, built from `a56ddcb`, run R17), signed off | 6.66 ns, setup slack >= 0, hold >= +0.03 ns | +0.069 ns setup (slow), +0.033 ns hold (fast) | sign-off `slack`, `goals` (`period_ns`) |
+| Core clock, 150 MHz grade (release 1.4, built from `a56ddcb`, run R17), `make signoff` passed, no release verdict | 6.66 ns, setup slack >= 0, hold >= +0.03 ns | +0.069 ns setup (slow), +0.033 ns hold (fast) | sign-off `slack`, `goals` (`period_ns`) |
 | Core clock, release 1.3 (built from `c1c7459`, run R14), signed off | 7.30 ns, setup slack >= 0 | +0.133 ns setup, +0.038 ns hold | sign-off `slack` (run R14) |
 | Hold, every corner and mode | >= 0 | +0.033 ns (fast) | sign-off `slack` |
 | 3,072-bit multiply x elements | <= 38,800 | 12,405 x 3 = 37,215 | bench `workload` |
