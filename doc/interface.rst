@@ -356,9 +356,14 @@ Locks
 
 A lock clears every permission register and ends the open session. A
 verification in progress is aborted, and its ``SIGNATURE`` response has
-status ``ERR_LOCKED``; for a ring lock, its header is offered within 10
+status ``ERR_LOCKED``. For a ring lock, that header is offered within 130
 ``core_clk`` cycles of the ``ring_clk`` edge that captures the
-``CONTROL.LOCK`` data byte.
+``CONTROL.LOCK`` data byte. The long case is a lock while the challenge is
+hashed, because that hash runs to its end first. A ring lock captured in
+the last 7 ``core_clk`` cycles before the verification's own response
+would be offered reaches the sequencer after the verdict. The response
+then keeps the verification's status, and the lock clears the grant
+within the lock time below.
 
 .. list-table::
    :header-rows: 1
