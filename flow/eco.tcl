@@ -280,8 +280,13 @@ global_route -start_incremental
 
 # Split each clock buffer that drives more than the library's fanout limit of 8 into
 # parallel copies on the same input, so that no sink's latency changes
+# A copy adds a load to the driver's input net, which can take that net past the limit
+# in turn, so the pass repeats until it adds no copy.
 set clones 0
-foreach net [$block getNets] {
+set added 1
+while {$added > 0} {
+  set added 0
+  foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
@@ -306,6 +311,11 @@ foreach net [$block getNets] {
     set groups [expr {([llength $sorted] + 7) / 8}]
     for {set g 1} {$g < $groups} {incr g} {
         set name "[$driver getName]_split_$g"
+        set suffix 1
+        while {[$block findInst $name] ne "NULL"} {
+            set name "[$driver getName]_split_${g}_$suffix"
+            incr suffix
+        }
         set clone [odb::dbInst_create $block [$driver getMaster] $name]
         set clone_net [odb::dbNet_create $block "${name}_net"]
         $clone_net setSigType CLOCK
@@ -325,7 +335,9 @@ foreach net [$block getNets] {
         $clone setLocation [expr {$x / [llength $share]}] [expr {$y / [llength $share]}]
         $clone setPlacementStatus PLACED
         incr clones
+        incr added
     }
+  }
 }
 puts "eco: $clones clock buffers added beside drivers over the fanout limit"
 
