@@ -36,11 +36,11 @@ outline, so you can plan the floorplan of your chip from it.
 The flow keeps this outline whatever the synthesized area is, and
 ``make outline`` reports the utilization that synthesis gives inside it,
 (standard-cell area + macro area) / core area with every flop counted as
-its scan flop. For the netlist of release 1.4 (run R17) this is 53.18%,
-with 691,900 um2 of standard cells and 302,935 um2 of SRAMs (release 1.3:
-52.80%). The step stops with an error when the standard cells need more
+its scan flop. For the netlist of release 1.5 (run R18) this is 53.14%,
+with 691,185 um2 of standard cells and 302,935 um2 of SRAMs (release 1.4:
+53.18%, release 1.3: 52.80%). The step stops with an error when the standard cells need more
 than the placement density (``PLACE_DENSITY``, 0.60) of the core less the
-SRAMs and their 2 um halos. Run R17's cells need 44.71% of the
+SRAMs and their 2 um halos. Run R18's cells need 44.67% of the
 1,547,365 um2 that this leaves (release 1.3: 44.26%).
 
 Every signal pin is a single shape on the die edge. The pins on the west and
@@ -161,7 +161,7 @@ at 1, and every budget is 40% of the period. The loads are the same as in
 Clocks
 ------
 
-``core_clk`` (150 MHz in release 1.4, 137 MHz in release 1.3) and
+``core_clk`` (150 MHz in releases 1.4 and 1.5, 137 MHz in release 1.3) and
 ``ring_clk`` (50 MHz) are asynchronous to each
 other and may come from unrelated sources. The block's constraints set no
 clock groups. The data crossing is one four-phase handshake between the ring
@@ -303,8 +303,8 @@ without them does not report a violation.
 The block's static IR drop limit is 3% of the supply on each rail, measured
 from its TopMetal1 pins. This is the block's share of the chip's limit only.
 The drop in your grid down to those pins adds to it, so your budget must
-leave room for both. The worst static drop that sign-off measured in run R17
-(release 1.4, at 150 MHz) was 0.10% (1.25 mV) on VDD and 0.13% (1.55 mV) on VSS (run R14,
+leave room for both. The worst static drop that sign-off measured in run R18
+(release 1.5, at 150 MHz) was 0.10% (1.15 mV) on VDD and 0.13% (1.51 mV) on VSS (run R14,
 release 1.3: 0.12% and 0.14%), with ideal supplies on
 every TopMetal1 supply pin and the activity of the ``workload`` window.
 
@@ -313,24 +313,29 @@ Hand-off views
 
 ``make views`` builds the views from the final routed database into
 ``build/views/``. :doc:`views` describes how they are made and checked. The
-LEF, Liberty and SDC files of release 1.4 are those committed in ``views/``
-at its build commit ``a56ddcb`` (committed from run R16 in ``a4c6871``):
-run R17, the clean ``make signoff`` of that commit, built them again byte
-for byte (``runs/signoff_R17.rst``), and :doc:`release` gives the SHA-256
-sum of every view. The figures in this document come from run R17. Release
-1.3's views stay at its build commit ``c1c7459``.
+LEF, Liberty and SDC files of release 1.5 are those committed in ``views/``
+at its build commit ``767ae01`` from run R18 (``runs/signoff_R18.rst``),
+whose sign-off run built them again byte for byte, and :doc:`release`
+gives the SHA-256 sum of every view. The figures in this document come
+from run R18. Release 1.4's views stay at its build commit ``a56ddcb`` and
+release 1.3's at ``c1c7459``. Release 1.5 moves signal pins along their
+edges, most on the south edge (the clock, reset, mode and ring pins), on
+the same edges and layers, so a chip must route to the block again from
+the new abstract.
 
-Release 1.4's ``dau_func.sdc`` sets ``core_clk`` at 6.66 ns and keeps every
+Release 1.5's ``dau_func.sdc`` sets ``core_clk`` at 6.66 ns and keeps every
 port budget in ns, and its Liberty models and abstract do not depend on
 the period. A chip that runs the block at 137 MHz can therefore use release
-1.4's views as they are: constrain ``core_clk`` at 7.30 ns in the chip's
+1.5's views as they are: constrain ``core_clk`` at 7.30 ns in the chip's
 own SDC, and the block's ports keep the same budgets, with the block's
 internal paths met at the shorter period. The mean ``core_clk`` insertion
-at the registers is 2.163 ns at the slow corner (release 1.3: 2.161 ns), and
-the port registers lie 0.047 to 0.358 ns before the mean (release 1.3:
-0.019 to 0.322 ns), within the 0.5 ns that sign-off allows, so a chip
-balanced to release 1.3 needs no new balance, but its timing must be run
-again with the new models, whose arcs change with the netlist.
+at the registers is 2.002 ns at the slow corner, 0.161 ns less than in
+release 1.4 (2.163 ns) and release 1.3 (2.161 ns), and the port registers
+lie from 0.261 ns before to 0.071 ns after the mean (release 1.4: 0.047 to
+0.358 ns before), within the 0.5 ns that sign-off allows. A chip balanced
+to an earlier release must take up the earlier arrival in its own clock
+tree, and its timing must be run again with the new models, whose arcs
+change with the netlist.
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,9 @@
-.. Generated from run R17, commit a56ddcb by: DAU_RUN="run R17, commit a56ddcb" DAU_DB=/var/cache/dau-R17/src/build/flow/results/ihp-sg13g2/dau/eco/6_final.odb DAU_SPEF_DIR=/var/cache/dau-R17/src/build/flow/signoff-final/parasitics python3 scripts/integration_figures.py
+.. Generated from run R18, commit 767ae01 by: DAU_RUN="run R18, commit 767ae01" DAU_DB=build/flow/results/ihp-sg13g2/dau/eco/6_final.odb DAU_SPEF_DIR=build/flow/signoff-final/parasitics python3 scripts/integration_figures.py
 
 Outline
 ~~~~~~~
 
-.. list-table:: Outline (run R17, commit a56ddcb)
+.. list-table:: Outline (run R18, commit 767ae01)
    :header-rows: 1
 
    * - Item
@@ -27,7 +27,7 @@ Signal pins
 
 Positions run along the edge from its south or west end, measured at pin centres.
 
-.. list-table:: Signal pins by edge and layer, 745 in all (run R17, commit a56ddcb)
+.. list-table:: Signal pins by edge and layer, 745 in all (run R18, commit 767ae01)
    :header-rows: 1
 
    * - Edge
@@ -41,14 +41,14 @@ Positions run along the edge from its south or west end, measured at pin centres
      - Metal3
      - ``dapb_*``
      - 108
-     - 50.82
-     - 624.54
+     - 52.50
+     - 632.94
      - 0.84
    * - west
      - Metal3
      - ``mbox_*``
      - 68
-     - 390.18
+     - 386.82
      - 596.82
      - 0.84
    * - north
@@ -69,56 +69,56 @@ Positions run along the edge from its south or west end, measured at pin centres
      - Metal3
      - ``tapb_*``
      - 108
-     - 50.82
-     - 622.02
+     - 53.34
+     - 630.42
      - 0.84
    * - east
      - Metal3
      - ``dom_*``
      - 64
-     - 529.62
-     - 603.54
+     - 527.94
+     - 595.14
      - 0.84
    * - south
      - Metal2
      - ``scan_in*``, ``scan_out*``
      - 18
      - 2.40
-     - 191.52
+     - 167.52
+     - 0.96
+   * - south
+     - Metal2
+     - ``ring_in_*``, ``ring_out_*``
+     - 18
+     - 47.52
+     - 71.52
      - 0.96
    * - south
      - Metal2
      - ``core_clk``, ``ring_clk``
      - 2
-     - 33.12
-     - 55.20
-     - 22.08
+     - 72.48
+     - 194.40
+     - 121.92
    * - south
      - Metal2
      - ``core_rst_n``, ``ring_rst_n``
      - 2
-     - 42.72
-     - 49.44
-     - 6.72
+     - 153.12
+     - 169.44
+     - 16.32
    * - south
      - Metal2
      - ``test_mode``, ``scan_en``
      - 2
-     - 43.68
-     - 48.48
-     - 4.80
-   * - south
-     - Metal2
-     - ``ring_in_*``, ``ring_out_*``
-     - 18
-     - 88.80
-     - 198.24
-     - 0.96
+     - 155.04
+     - 156.96
+     - 1.92
 
 Supply pins
 ~~~~~~~~~~~
 
-.. list-table:: Supply straps over the full die height (run R17, commit a56ddcb)
+.. list-table:: Supply straps over the full die height (run R18, commit 767ae01)
    :header-rows: 1
 
    * - Net
@@ -148,7 +148,7 @@ Clock insertion
 
 Arrivals are in ``func`` mode, counted from the clock pin with no driving cell on it, and taken midway between the early and the late arrival (5% derates) at each register's clock pin. Port registers are those that launch or capture a path from or to a data port, and their spread is given against the mean.
 
-.. list-table:: Clock insertion at the registers, ns (run R17, commit a56ddcb)
+.. list-table:: Clock insertion at the registers, ns (run R18, commit 767ae01)
    :header-rows: 1
 
    * - Clock
@@ -162,53 +162,53 @@ Arrivals are in ``func`` mode, counted from the clock pin with no driving cell o
    * - ``core_clk``
      - slow (1.08 V, 125 C)
      - 5,472
-     - 1.567
-     - 2.163
-     - 2.681
-     - 1.114
-     - 844, -0.358 to -0.047
+     - 1.449
+     - 2.002
+     - 2.716
+     - 1.268
+     - 844, -0.261 to +0.071
    * - ``core_clk``
      - typical (1.20 V, 25 C)
      - 5,472
-     - 1.001
-     - 1.375
-     - 1.690
-     - 0.688
-     - 844, -0.229 to -0.028
+     - 0.926
+     - 1.270
+     - 1.722
+     - 0.796
+     - 844, -0.163 to +0.042
    * - ``core_clk``
      - fast (1.32 V, -40 C)
      - 5,472
-     - 0.685
-     - 0.927
-     - 1.145
-     - 0.460
-     - 844, -0.152 to -0.008
+     - 0.633
+     - 0.851
+     - 1.166
+     - 0.533
+     - 844, -0.106 to +0.038
    * - ``ring_clk``
      - slow (1.08 V, 125 C)
      - 64
-     - 0.792
-     - 0.889
-     - 0.930
-     - 0.138
-     - 33, -0.097 to +0.041
+     - 0.783
+     - 0.890
+     - 0.935
+     - 0.152
+     - 33, -0.106 to +0.045
    * - ``ring_clk``
      - typical (1.20 V, 25 C)
      - 64
-     - 0.498
-     - 0.558
-     - 0.583
-     - 0.084
-     - 33, -0.059 to +0.025
+     - 0.494
+     - 0.559
+     - 0.586
+     - 0.092
+     - 33, -0.064 to +0.027
    * - ``ring_clk``
      - fast (1.32 V, -40 C)
      - 64
-     - 0.339
-     - 0.375
-     - 0.390
-     - 0.050
-     - 33, -0.035 to +0.014
+     - 0.338
+     - 0.377
+     - 0.392
+     - 0.055
+     - 33, -0.038 to +0.016
 
-.. list-table:: SRAM clock pins (A_CLK), arrival and, in brackets, lead on the mean register arrival, ns (run R17, commit a56ddcb)
+.. list-table:: SRAM clock pins (A_CLK), arrival and, in brackets, lead on the mean register arrival, ns (run R18, commit 767ae01)
    :header-rows: 1
 
    * - SRAM
@@ -216,34 +216,34 @@ Arrivals are in ``func`` mode, counted from the clock pin with no driving cell o
      - typical
      - fast
    * - ``u_mem_n``
-     - 1.834 (0.329)
-     - 1.190 (0.185)
-     - 0.819 (0.109)
+     - 1.731 (0.270)
+     - 1.118 (0.151)
+     - 0.766 (0.085)
    * - ``u_mem_r2``
-     - 1.849 (0.313)
-     - 1.194 (0.180)
-     - 0.817 (0.110)
+     - 1.726 (0.275)
+     - 1.111 (0.158)
+     - 0.757 (0.094)
    * - ``u_mem_s``
-     - 1.851 (0.312)
-     - 1.217 (0.158)
-     - 0.849 (0.078)
+     - 1.644 (0.358)
+     - 1.066 (0.204)
+     - 0.733 (0.118)
    * - ``u_mem_t0``
-     - 1.575 (0.588)
-     - 1.015 (0.360)
-     - 0.693 (0.234)
+     - 1.439 (0.563)
+     - 0.926 (0.344)
+     - 0.629 (0.222)
    * - ``u_mem_t1``
-     - 1.573 (0.590)
-     - 1.013 (0.362)
-     - 0.691 (0.236)
+     - 1.436 (0.566)
+     - 0.922 (0.348)
+     - 0.625 (0.226)
    * - ``u_mem_x``
-     - 1.834 (0.328)
-     - 1.186 (0.189)
-     - 0.812 (0.116)
+     - 1.690 (0.312)
+     - 1.087 (0.182)
+     - 0.739 (0.112)
 
 Scan chains
 ~~~~~~~~~~~
 
-.. list-table:: Scan chains as stitched, 5,532 flops of 5,532 scan flops (run R17, commit a56ddcb)
+.. list-table:: Scan chains as stitched, 5,532 flops of 5,532 scan flops (run R18, commit 767ae01)
    :header-rows: 1
 
    * - Chain

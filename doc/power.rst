@@ -1,9 +1,9 @@
 Power
 =====
 
-The block draws about 53 mW at 150 MHz under full load (release 1.4, the
+The block draws about 53 mW at 150 MHz under full load (release 1.5, the
 150 MHz grade), of which 16.5 mW is in the six SRAMs, and about 48 mW at
-137 MHz in release 1.3. Its standard cells draw 2.9% of their full-load
+137 MHz in release 1.3. Its standard cells draw 2.8% of their full-load
 power while locked and idle, and 33.6% while hashing alone, against the
 specification's 14% and 40%.
 
@@ -15,15 +15,14 @@ each window, annotated on every pin; glitches are left out, since that
 simulation has no cell delays. ``scripts/power_ratio.py`` starts one power
 run a window on the final database (``build/power-WINDOW/``).
 
-The figures of release 1.4 are from the final database of run R17, the
-clean ``make signoff`` of commit ``a56ddcb`` (``runs/signoff_R17.rst``),
-whose databases are byte-identical to those of run R16, the flow whose
-views release 1.4 carries. Release 1.3's, from the final database of run
-V13 (commit ``33cb388``, the databases of run R14), stand beside them.
-Release 1.4 runs ``core_clk`` at 6.66 ns in place of 7.30 ns, with the
-array, hash V update and round adder of :doc:`release`; the testbench
-windows hold the same work, so each window is about 9% shorter (hash
-window 319.0 against 349.7 us).
+The figures of release 1.5 are from the final database of run R18
+(commit ``767ae01``, ``runs/signoff_R18.rst``). Release 1.3's, from the
+final database of run V13 (commit ``33cb388``, the databases of run R14),
+stand beside them. Release 1.5 runs ``core_clk`` at 6.66 ns in place of
+7.30 ns, with the array, hash V update and round adder of :doc:`release`;
+the testbench windows hold the same work, so each window is about 9%
+shorter (hash window 319.0 against 349.7 us). Release 1.4 (run R17) drew
+53.08 mW at full load, with idle and hashing shares of 2.89% and 33.64%.
 
 Ratios
 ------
@@ -32,15 +31,15 @@ Ratios
    :header-rows: 1
 
    * - Window
-     - Standard cells, 1.4 (mW)
+     - Standard cells, 1.5 (mW)
      - Standard cells, 1.3 (mW)
-     - SRAMs, 1.4 (mW)
+     - SRAMs, 1.5 (mW)
      - SRAMs, 1.3 (mW)
-     - Share of full load, 1.4
+     - Share of full load, 1.5
      - Share of full load, 1.3
      - Limit
    * - ``workload``
-     - 36.61
+     - 36.59
      - 33.16
      - 16.48
      - 15.03
@@ -48,26 +47,26 @@ Ratios
      - 100%
      -
    * - ``idle``
-     - 1.06
+     - 1.02
      - 0.94
      - 0.00
      - 0.00
-     - 2.89%
+     - 2.80%
      - 2.85%
      - at most 14%
    * - ``hash``
-     - 12.31
+     - 12.28
      - 11.30
      - 0.14
      - 0.13
-     - 33.64%
+     - 33.55%
      - 34.08%
      - at most 40%
 
-Full load is 53.08 mW at 150.2 MHz against 48.19 mW at 137 MHz, 10.2%
+Full load is 53.07 mW at 150.2 MHz against 48.19 mW at 137 MHz, 10.1%
 more for a clock 9.6% faster: the energy of the workload per core cycle is
-within 1% of release 1.3's. The standard cells rise by 10.4% (33.16 to
-36.61 mW) and the SRAMs by 9.6% (15.03 to 16.48 mW), each with the clock.
+within 1% of release 1.3's. The standard cells rise by 10.3% (33.16 to
+36.59 mW) and the SRAMs by 9.6% (15.03 to 16.48 mW), each with the clock.
 
 The ratios count standard-cell power, leakage included, on both sides; the
 SRAMs' own power is left out, since the targets are standard-cell power
@@ -77,7 +76,7 @@ in both releases at full load.
 By group
 --------
 
-.. list-table:: Standard cells by group, mW, release 1.4 at 150 MHz (release 1.3 at 137 MHz in parentheses)
+.. list-table:: Standard cells by group, mW, release 1.5 at 150 MHz (release 1.3 at 137 MHz in parentheses)
    :header-rows: 1
 
    * - Group
@@ -85,21 +84,21 @@ By group
      - ``idle``
      - ``hash``
    * - clock-tree buffers
-     - 6.82 (6.04)
-     - 0.84 (0.74)
-     - 2.93 (2.65)
+     - 6.70 (6.04)
+     - 0.81 (0.74)
+     - 2.89 (2.65)
    * - clock gates
      - 0.21 (0.20)
      - 0.03 (0.03)
      - 0.22 (0.20)
    * - flip-flops
-     - 16.23 (14.75)
+     - 16.17 (14.75)
      - 0.18 (0.16)
-     - 5.94 (5.45)
+     - 5.95 (5.45)
    * - combinational logic
-     - 13.34 (12.16)
+     - 13.50 (12.16)
      - 0.00 (0.00)
-     - 3.22 (2.99)
+     - 3.21 (2.99)
    * - leakage
      - 0.01 (0.01)
      - 0.01 (0.01)
@@ -110,15 +109,15 @@ By group
      - 0.14 (0.13)
 
 Every group rises by about the ratio of the clocks (9.6%) or a little more:
-the array's carry-save and prefix structures add logic (13.34 against
+the array's carry-save and prefix structures add logic (13.50 against
 12.16 mW at full load), and the ECO stage's hold cells add to the tree and
 the logic. Leakage is 0.010 mW at the typical corner; the leakage at the
-slow corner (``scripts/leakage.tcl``) was not measured for release 1.4.
+slow corner (``scripts/leakage.tcl``) was not measured for releases 1.4 and 1.5.
 
 By unit
 -------
 
-.. list-table:: Standard cells and SRAMs by unit, mW, release 1.4 at 150 MHz (release 1.3 at 137 MHz in parentheses)
+.. list-table:: Standard cells and SRAMs by unit, mW, release 1.5 at 150 MHz (release 1.3 at 137 MHz in parentheses)
    :header-rows: 1
 
    * - Unit
@@ -126,57 +125,57 @@ By unit
      - ``idle``
      - ``hash``
    * - Montgomery array (``u_mont``)
-     - 28.15 (25.46)
+     - 28.12 (25.46)
      - 0.00 (0.00)
-     - 0.39 (0.35)
+     - 0.38 (0.35)
    * - SRAM wrappers with their SRAMs (``u_mem_*``)
-     - 19.78 (18.02)
+     - 19.73 (18.02)
      - 0.00 (0.00)
      - 0.23 (0.21)
    * - SHA-256 and Hash_DRBG (``u_hash``)
-     - 0.03 (0.02)
+     - 0.04 (0.02)
      - 0.00 (0.00)
-     - 10.01 (9.24)
+     - 9.99 (9.24)
    * - top-level repair buffers and wiring (``top``)
-     - 2.92 (2.71)
+     - 2.95 (2.71)
      - 0.00 (0.00)
      - 0.15 (0.12)
    * - shared clock trunk
-     - 1.15 (1.02)
-     - 0.71 (0.62)
-     - 0.83 (0.73)
+     - 1.17 (1.02)
+     - 0.65 (0.62)
+     - 0.80 (0.73)
    * - sequencer (``u_seq``)
-     - 0.62 (0.57)
+     - 0.58 (0.57)
      - 0.01 (0.01)
-     - 0.40 (0.37)
+     - 0.38 (0.37)
    * - mailbox (``u_mailbox``)
      - 0.10 (0.09)
      - 0.03 (0.03)
      - 0.16 (0.15)
    * - debug domains, registers, APB filter, ring node, clocks and resets
-     - 0.34 (0.30)
-     - 0.29 (0.27)
-     - 0.31 (0.28)
+     - 0.38 (0.30)
+     - 0.32 (0.27)
+     - 0.34 (0.28)
 
 A clock-tree buffer is counted in the unit that holds 80% of the sinks below
 it, and in the shared trunk otherwise. The tables come from
 ``scripts/power_classes.tcl`` and ``scripts/power_breakdown.py`` on the power
-check's per-instance results of run R17 (``runs/power.rst`` gives the
+check's per-instance results of run R18 (``runs/power.rst`` gives the
 commands).
 
 Hashing
 -------
 
-The hash unit draws 27% of full load while it hashes (10.01 mW in release
-1.4 at 150 MHz, 9.24 mW in release 1.3 at 137 MHz, 11.31 mW in release
+The hash unit draws 27% of full load while it hashes (9.99 mW in release
+1.5 at 150 MHz, 9.24 mW in release 1.3 at 137 MHz, 11.31 mW in release
 1.2). The SHA-256 engine runs two rounds every three core cycles (from
 release 1.3), so its working variables are clocked in 60% of the window's
 cycles (78% in release 1.2) and its word, constant and schedule-sum
 registers in 52% (67%), and 408 of the unit's clock pins toggle in a mean
 core cycle (497 in release 1.2), for 163 registers that change value (205).
-In run R17 (release 1.4) the figures are 408.4 clock pins and 162.6
+In run R18 (release 1.5) the figures are 408.4 clock pins and 162.6
 changed registers a cycle, as in release 1.3, so the window's energy is
-3.93 uJ against 3.95 uJ, and its power rises with the clock. A register whose clock pin toggles draws about 6 uW at
+3.92 uJ against 3.95 uJ, and its power rises with the clock. A register whose clock pin toggles draws about 6 uW at
 137 MHz from the clock alone.
 
 The cost is latency. A 512-bit block takes 106 core cycles in place of 75,
@@ -190,7 +189,7 @@ every busy cycle, and their power per cycle does not change with the pace,
 so they now take a larger part of the window. Putting them on leaf gates
 (trial A2c in ``runs/power.rst``) cuts the hash unit's clocked registers
 by about 9% in the unit bench; it was checked in simulation and synthesis
-and is not part of releases 1.3 and 1.4.
+and is not part of releases 1.3 to 1.5.
 
 Everything else that runs in the hash window was cut back at its cause: the
 sequencer's root gate is closed while a hash runs, the SRAM read-data

@@ -5,6 +5,133 @@ Each release is named by the commit that it is built from and the commit
 that records its sign-off run. Release 1.0 can still be built from its own
 commit.
 
+Release 1.5
+-----------
+
+Release 1.5 of ``dau_top`` is release 1.4 with one RTL change and one fix
+to the ECO stage, at the same 150 MHz grade (``core_clk`` 6.66 ns) and with
+every other figure of the specification held. It is built from commit
+``767ae01`` and recorded by the commit that adds ``runs/signoff_R18.rst``.
+The views' headers name ``33197b5``, the last commit that changed what
+they are built from.
+
+What changed against release 1.4:
+
+- the APB filter fails a forwarded access only on a lock, no longer on the
+  live permissions, so a ``SIGNATURE`` that narrows the grant while an
+  access waits on ``tapb_*`` leaves the target's ``PRDATA`` and
+  ``PSLVERR`` (``1a687ad``; :doc:`interface`, debug APB filter);
+- the ECO stage repeats its clock-buffer split until no clock net drives
+  more than eight loads (``33197b5``); on the new layout one split had left
+  ``ct_reg_124`` with nine;
+- signal pins, which the flow places from the placement, moved along
+  their edges, most on the south edge (the clock, reset, mode and ring
+  pins), on the same edges and layers (:doc:`integration_figures`), and
+  the mean ``core_clk`` insertion at the registers is 0.161 ns shorter
+  (:doc:`integration`, hand-off views).
+
+Run R18 made the release figures: the ECO stage, ``make views`` and
+``make signoff-checks`` in the working checkout on eight threads, with
+``signoff run signoff/dau.toml --release`` beside it
+(``runs/signoff_R18.rst``). Its placement, tree and routed databases come
+from a rebuild of every stage from synthesis in the same checkout (run
+R18a). No clean ``make signoff`` from a fresh clone was run for this
+release.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dau.toml --release`` of run R18 ended in **SIGNOFF
+PASS** with 32 checks passed (``frozen`` and ``levels`` not applicable).
+It ran beside the ``--record`` run of the same database, so its
+``record`` check compared the figures with release 1.4's row of
+``runs/signoff.csv``; all 31 lay within 2%. ``make signoff-checks`` ended
+in **SIGNOFF PASS** with every own check passing, and its ``--record`` run
+wrote release 1.5's row. The ``period_ns`` goal holds ``core_clk`` at no
+more than 6.66 ns. Signed off are:
+
+- the RTL against the specification's testbench, its coverage and mutants,
+  and the netlist against the RTL (``bench``, ``coverage``, ``mutants``,
+  ``rtl``, ``equiv``, ``gatesim``);
+- timing in ``func`` and ``shift`` at the slow, typical and fast corners
+  with sign-off's own extraction: setup +0.109 ns at the slow corner, hold
+  +0.036 ns at the fast corner; clocks, port budgets, electrical limits,
+  constraints and exceptions;
+- the layout: placement and macros, the power grid and IR drop (0.10% on
+  VDD, 0.13% on VSS), routing, antennas, the kit's DRC deck, LVS, and the
+  frozen outline of 1,729.44 x 1,152.90 um;
+- the planted faults of ``signoff/dau.toml`` and the committed views, which
+  equal the rebuilt ones.
+
+The project's own checks on run R18 passed: no TopMetal2 shape, floorplan
+51 of 51, xcheck 21 of 21 with no unknown control output after reset,
+scan 26 of 26 (nine chains, no enable rise on exit), 99.42% of flops
+behind clock gates (5,504 of 5,536), idle power 2.80% and hashing power
+33.55% of full load (:doc:`power`).
+
+.. list-table:: Release 1.5 against release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (run R17)
+     - Release 1.5 (run R18)
+   * - setup at the slow corner, hold at the fast corner (ns)
+     - +0.069, +0.033
+     - +0.109, +0.036
+   * - ECO stage: entry setup (ns), cells added, resized
+     - -0.606, 352, 53
+     - -0.440, 308, 28
+   * - ``core_clk`` mean register insertion, slow / typical / fast (ns)
+     - 2.163 / 1.375 / 0.927
+     - 2.002 / 1.270 / 0.851
+   * - port registers against the mean, slow corner (ns)
+     - -0.358 to -0.047
+     - -0.261 to +0.071
+   * - full load (mW): standard cells, SRAMs
+     - 36.61, 16.48
+     - 36.59, 16.48
+   * - idle and hashing power, share of full load
+     - 2.89%, 33.64%
+     - 2.80%, 33.55%
+   * - utilization at synthesis in the frozen outline
+     - 53.18%
+     - 53.14%
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The ECO stage's aims from release 1.4 are still missed: entry -0.440 ns
+  against -0.15 ns, and 308 added and 28 resized cells against release
+  1.3's 187 and 26 (``runs/eco_stage.rst``).
+- Run M1 (the RTL fixes T1, PE1 and B8, ``runs/grade_150.rst``) is not on
+  main and not released.
+- The hold margin is 6 ps over the grade's +0.03 ns, on the scan link into
+  ``u_mont/first_p[1]``; the ECO stage reads +0.064 ns on the extraction of
+  the routed design.
+
+Views
+~~~~~
+
+The LEF, both Liberty files and both SDC files are committed in ``views/``
+(from commit ``767ae01``), and the sign-off command's ``rebuilt`` check
+compares them with each rebuild. Run R18 gave these SHA-256 sums:
+
+.. code-block:: text
+
+   9759a431a756a5788714abb8e05d803327c42e148aaa56d687bb28bf40733b39  dau_func.sdc
+   20be71f4576100c0f19bb4531cdab88f7bdaf7f8705fdd3c80ee845540411f5b  dau_shift.sdc
+   3613410be972018edbee9088aa5a7930af49d559c235d9b595ceb371bff8b329  dau_top.gds
+   e560f14e3cf53c792f435d5d601d879910c25c6d5f893bcd9dbcbacb2bb78ea0  dau_top.lef
+   3d39269e0d7518107e8d45e7529113deca2174ab902d87eb8c8c3eb8095fc1fa  dau_top.v
+   ecbe212d5fb3674212799eae91e5b9166b57e79a5b8ea65bfa6652f7855681e6  dau_top_fast.lib
+   acfa82e4d1697c91fa9bb122c298fe42df0ec7de5c466359ad417f95a4e82145  dau_top_fast.spef
+   a0c7a0557d6b029e1f58df436a2acd30b3208db620f7c1b8e1a4f0adf75ec934  dau_top_slow.lib
+   bc86e8f13326fc70159032d0ea9da4945525bfbed4b90f2a5219f02220f5def7  dau_top_slow.spef
+
+The timing models change with the netlist: a chip must run its timing
+again with them. Release 1.4's known weaknesses below still hold, except
+the margins, which are those above.
+
 Release 1.4
 -----------
 

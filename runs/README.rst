@@ -627,6 +627,33 @@ committed; later runs name a commit.
      - 0 (4)
      - -
      - -
+   * - V18 final
+     - ``1a687ad`` (APB filter fails a forwarded access only on a lock), eight threads
+     - whole flow, ECO stage and views (committed in ``a385ca0``; ``runs/signoff_R18.rst``)
+     - -0.440 (8)
+     - -11.02 (8)
+     - -0.063 (8)
+     - 0 (4)
+     - -
+     - -
+   * - R18a final
+     - ``a385ca0``, eight threads, every stage rebuilt from synthesis in the working checkout
+     - ``make signoff-checks``, stopped after ``electrical`` failed on fanout 9 at ``ct_reg_124`` (``runs/signoff_R18.rst``); committed views byte-identical to V18's
+     - -0.440 (8)
+     - -11.02 (8)
+     - -0.063 (8)
+     - 0 (4)
+     - -
+     - -
+   * - R18 final
+     - ``767ae01`` (release 1.5: R18a's routed design, ECO stage of ``33197b5``), eight threads
+     - ECO stage, views, ``make signoff-checks`` and ``--release`` (``runs/signoff_R18.rst``)
+     - +0.109 (7)
+     - 0 (7)
+     - +0.036 (7)
+     - 0 (4)
+     - -
+     - -
    * - M1 final
      - as M1 global route, four threads
      - routed, ECO stage; sign-off's ``parasitics``, ``slack``, ``clocks``, ``electrical`` (``runs/grade_150.rst``)

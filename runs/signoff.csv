@@ -14,17 +14,17 @@ dau,bench_mul3072_cycles,12405
 dau,bench_verify3072_cycles,236010
 dau,bench_workload_end_ns,1.59943e+06
 dau,bench_workload_start_ns,27606
-dau,cell_area_um2,773361
+dau,cell_area_um2,771777
 dau,core_area_um2,1.87077e+06
 dau,die_area_um2,1.99387e+06
 dau,excepted_endpoints,192
 dau,exceptions,20
-dau,hold_slack_ns,0.033154
+dau,hold_slack_ns,0.03628
 dau,max_delays_ns,66.66
 dau,mul3072_cycles_times_elements,37215
 dau,period_ns,6.66
-dau,power_mw,53.0828
-dau,setup_slack_ns,0.068634
-dau,synth_cells,37808
+dau,power_mw,53.0674
+dau,setup_slack_ns,0.108861
+dau,synth_cells,37736
 dau,timed_endpoints,25281
-dau,wire_length_um,3.0037e+06
+dau,wire_length_um,2.9861e+06

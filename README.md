@@ -7,42 +7,41 @@ returns an RSASSA-PKCS1-v1_5 signature (SHA-256, exponent 65537, 1,024 to
 signature with a radix-2^16 Montgomery multiplier array over six 64 x 64
 single-port SRAMs, grants invasive, non-invasive, secure and trace enables
 and cross-trigger gates per domain, and filters the debug APB bus that
-passes through it. The core clock is 150 MHz (6.66 ns) in release 1.4
+passes through it. The core clock is 150 MHz (6.66 ns) from release 1.4
 and 137 MHz (7.30 ns) in release 1.3, and the register ring runs at
 50 MHz, asynchronous to it.
 
-![Cells of the final layout by unit, with the six SRAMs (run R17)](runs/dau_units.png)
+![Cells of the final layout by unit, with the six SRAMs (run R18)](runs/dau_units.png)
 
-**Status: release 1.3 (7.30 ns) is signed off. Release 1.4, the 150 MHz
-grade (`core_clk` 6.66 ns), passed `make signoff` but not `--release`,
-whose run did not finish.** Run R17, `make signoff` from a clean checkout
-of commit `a56ddcb` on eight threads (`runs/signoff_R17.rst`), ended in
-**SIGNOFF PASS** with 30 checks passed and every own check passing; the
-`signoff run signoff/dau.toml --release` run after it was ended by a machine
-stop before its verdict, so release 1.4 has no release verdict. Setup is
-+0.069 ns at the slow corner and hold +0.033 ns at the fast corner; hashing
-power is 33.64% of full load (limit 40%), idle 2.89%, and full load is
-53.08 mW at 150 MHz. Release notes: `doc/release.rst`.
+**Status: release 1.5 (`core_clk` 6.66 ns) is signed off.** In run R18
+(`runs/signoff_R18.rst`), `signoff run signoff/dau.toml --release` ended
+in **SIGNOFF PASS** with 32 checks passed, and `make signoff-checks`, with
+`signoff run signoff/dau.toml --record`, ended in **SIGNOFF PASS** with
+every own check passing. Setup is +0.109 ns at the slow corner and hold
++0.036 ns at the fast corner; hashing power is 33.55% of full load (limit
+40%), idle 2.80%, and full load is 53.07 mW at 150 MHz. Release notes:
+`doc/release.rst`, which also gives the state of releases 1.3 and 1.4.
 
-Release 1.4 is built from commit `a56ddcb`, with the views committed in
-`a4c6871` from run R16, which run R17 repeated byte for byte. Release 1.3
-(7.30 ns) is built from commit `c1c7459` (run R14, recorded by `ad8a344`).
-Releases 1.0 (built from commit `9310043`, run H), 1.1 (`d9dc36f`, run R12)
-and 1.2 (`589a3b1`, run R13) stay buildable from their commits; their
-figures are in `doc/release.rst`.
+Release 1.5 is built from commit `767ae01`, whose views come from run R18
+(`runs/signoff_R18.rst`). It is release 1.4 with the APB filter change of
+`1a687ad` (a forwarded access fails only on a lock) and the ECO stage's
+split fix of `33197b5`. Release 1.4 (`a56ddcb`, run R17) and release 1.3
+(`c1c7459`, run R14) stay buildable from their commits, as do releases 1.0
+(`9310043`), 1.1 (`d9dc36f`) and 1.2 (`589a3b1`); their figures are in
+`doc/release.rst`.
 
 ## Targets and results
 
-Figures are from run R17 (release 1.4, commit `a56ddcb`, clean `make
-signoff`, eight threads, `core_clk` at 6.66 ns) unless the source says
-otherwise; release 1.3's (run R14, 7.30 ns) are in brackets where they are
-given. Earlier releases' figures are in `doc/release.rst`.
+Figures are from run R18 (release 1.5, commit `767ae01`, eight threads,
+`core_clk` at 6.66 ns) unless the source says otherwise; release 1.4's
+(run R17) are in brackets where they differ. Earlier releases' figures are
+in `doc/release.rst`.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, 150 MHz grade (release 1.4, built from `a56ddcb`, run R17), `make signoff` passed, no release verdict | 6.66 ns, setup slack >= 0, hold >= +0.03 ns | +0.069 ns setup (slow), +0.033 ns hold (fast) | sign-off `slack`, `goals` (`period_ns`) |
+| Core clock, 150 MHz grade (release 1.5, run R18) | 6.66 ns, setup slack >= 0, hold >= +0.03 ns | +0.109 ns setup (slow), +0.036 ns hold (fast) [+0.069, +0.033] | sign-off `slack`, `goals` (`period_ns`) |
 | Core clock, release 1.3 (built from `c1c7459`, run R14), signed off | 7.30 ns, setup slack >= 0 | +0.133 ns setup, +0.038 ns hold | sign-off `slack` (run R14) |
-| Hold, every corner and mode | >= 0 | +0.033 ns (fast) | sign-off `slack` |
+| Hold, every corner and mode | >= 0 | +0.036 ns (fast) | sign-off `slack` |
 | 3,072-bit multiply x elements | <= 38,800 | 12,405 x 3 = 37,215 | bench `workload` |
 | Processing elements | 3 to 6 | 3 | bench `workload` |
 | Die outline, frozen | 1,993,000 to 1,994,000 um2 | 1,729.44 x 1,152.90 um, 1,993,871 um2 | sign-off `goals` |
@@ -50,30 +49,31 @@ given. Earlier releases' figures are in `doc/release.rst`.
 | DRC (kit deck) | clean | pass (density and the SRAMs' insides are not checked by the deck) | sign-off `drc` |
 | LVS, antennas, IR drop (3% per rail) | pass | pass; IR drop 0.10% VDD, 0.13% VSS | sign-off `lvs`, `antenna`, `ir` |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | sign-off `electrical` |
-| Clock-pin slew at typical, port skew at port registers | <= 150 ps; 0.5 ns of the mean | pass; port registers -0.358 to -0.047 ns of the mean (slow) | sign-off `clocks`, `doc/integration_figures.rst` |
+| Clock-pin slew at typical, port skew at port registers | <= 150 ps; 0.5 ns of the mean | pass; port registers -0.261 to +0.071 ns of the mean (slow) [-0.358 to -0.047] | sign-off `clocks`, `doc/integration_figures.rst` |
 | Lock time, `LOCK` message and ring | <= 3 cycles | 1 core cycle, 2 ring cycles | bench `locks` |
 | Lock time, `test_mode` and core reset | at once | 0 cycles | bench `locks` |
 | APB filter latency | <= 3 added cycles | 3, also from idle | bench `apb`, `idle` |
-| Idle power / full load | <= 14% | 2.89% (2.85%) | `scripts/power_ratio.py` on the final database |
-| Hashing power / full load | <= 40% | 33.64% (34.08%) | `scripts/power_ratio.py` on the final database |
-| Full load (not a limit) | - | 53.08 mW at 150 MHz (48.19 mW at 137 MHz) | sign-off `power`, `doc/power.rst` |
+| Idle power / full load | <= 14% | 2.80% [2.89%] | `scripts/power_ratio.py` on the final database |
+| Hashing power / full load | <= 40% | 33.55% [33.64%] | `scripts/power_ratio.py` on the final database |
+| Full load (not a limit) | - | 53.07 mW at 150 MHz [53.08 mW] | sign-off `power`, `doc/power.rst` |
 | Flops behind clock gates | >= 92% | 99.42% (5,504 of 5,536) | `scripts/flop_gating.sh`, final netlist |
 | No TopMetal2 shape, scan chains shift clean, no X after reset, floorplan | own checks | 0 shapes; 9 chains flushed, no enable rise on exit; 0 unknown outputs; floorplan 51 of 51 | `scripts/check_topmetal2.py`, `scripts/run_scan_sim.sh`, `scripts/run_xcheck.sh`, `scripts/check_floorplan.tcl` |
 | Bench coverage | 90% lines and branches | pass | sign-off `coverage` |
-| Mutants caught | 85% of the draw, 70% of control | pass (survivors 8 and 14 of this draw, the mutations 6 and 13 of `doc/testbench.rst`) | sign-off `mutants` |
-| Hand-off views rebuilt | equal to `views/` | pass; all nine views have the sums of `doc/release.rst` | sign-off `rebuilt`, `runs/signoff_R17.rst` |
-| Clock insertion, `core_clk` mean (an aim, not a limit) | about 2.5 ns | 2.16 ns slow, 1.38 ns typical | `doc/integration_figures.rst` |
+| Mutants caught | 85% of the draw, 70% of control | pass (survivors 7 and 14 of this draw, the mutations 6 and 13 of `doc/testbench.rst`) | sign-off `mutants` |
+| Hand-off views rebuilt | equal to `views/` | pass; all nine views have the sums of `doc/release.rst` | sign-off `rebuilt`, `runs/signoff_R18.rst` |
+| Clock insertion, `core_clk` mean (an aim, not a limit) | about 2.5 ns | 2.00 ns slow, 1.27 ns typical [2.16, 1.38] | `doc/integration_figures.rst` |
 
 ## Closed and open
 
-Closed in run R17 (release 1.4): the 150 MHz grade, with every check of
-the sign-off command and every own check at `core_clk` 6.66 ns, in the
-frozen outline, with the locked testbench. Closed in run R14 (release 1.3):
-the same at 7.30 ns. The grade keeps release 1.3's latencies: a 512-bit
+Closed in run R18 (release 1.5): the 150 MHz grade with the APB filter
+change, with every check of the sign-off command and every own check at
+`core_clk` 6.66 ns, in the frozen outline, with the locked testbench.
+Closed in run R14 (release 1.3): the same at 7.30 ns. The grade keeps release 1.3's latencies: a 512-bit
 block takes 106 core cycles and `GET_CHALLENGE` 1,305 to 1,311 cycles
 (`doc/interface.rst`).
 
-The grade's runs, each timed by sign-off at 6.66 ns (`runs/grade_150.rst`):
+The grade's runs, each timed by sign-off at 6.66 ns (`runs/grade_150.rst`,
+`runs/signoff_R18.rst`):
 
 | Run | Change | Sign-off setup / hold | Limiting path |
 |---|---|---|---|
@@ -83,26 +83,37 @@ The grade's runs, each timed by sign-off at 6.66 ns (`runs/grade_150.rst`):
 | A3 | A2, and the ECO stage drives short clock-gate enables | +0.091 / +0.033 ns | none failing |
 | R16, R17 | main at `a4c6871` and `a56ddcb`: A3, hold repaired to 0.07 ns in the ECO stage; R17 is release 1.4 | +0.069 / +0.033 ns | `u_seq/mismatch`; hold on one scan link |
 | M1 | R16 with the RTL fixes T1, PE1 and B8 (patches in `runs/`), four threads, not committed | +0.121 / +0.062 ns | `fuse_device_id[55]` to `mbox_rsp_data[23]` |
+| R18 | main at `767ae01`: the APB filter change and the ECO stage's split fix; release 1.5 | +0.109 / +0.036 ns | `u_mont/borrow` to `u_mont/wdata[40]`; hold on the scan link into `u_mont/first_p[1]` |
 
 Open:
 
-- Run M1 closes with better figures than release 1.4 (setup +0.121 ns,
-  hold +0.062 ns, ECO stage entry -0.250 ns with 157 cells added and 9
-  resized, no gate enable for the guard step), and run M2 repeated its
-  flow on eight threads. It is not released: its RTL is not on main, and a
-  release from it needs its views and a clean `make signoff` of that commit.
-- Release 1.4's ECO stage misses its aims: entry -0.606 ns (aim -0.15 ns)
-  and 352 added and 53 resized cells (aim below release 1.3's 187 and 26);
-  `runs/eco_stage.rst`. M1 meets the cell aim and misses the entry aim.
-- Release 1.4's hold margin is 3 ps over the grade's +0.03 ns on one scan
-  link; the ECO stage reads it 29 ps better on the extraction of the routed
-  design (run P-hold, `runs/grade_150.rst`).
+- The ECO stage misses its aims: on release 1.5's layout entry -0.440 ns
+  (aim -0.15 ns) and 308 added and 28 resized cells (aim below release
+  1.3's 187 and 26); `runs/eco_stage.rst`, `runs/signoff_R18.rst`.
+- Run M1 (setup +0.121 ns, hold +0.062 ns, ECO entry -0.250 ns with 157
+  cells added and 9 resized) is not released: its RTL is not on main, and
+  a release from it needs its views and a clean `make signoff` of that
+  commit.
+- Release 1.5's hold margin is 6 ps over the grade's +0.03 ns on one scan
+  link, which the ECO stage reads at +0.064 ns on the extraction of the
+  routed design.
+- Release 1.5 was signed off from the working checkout, whose every stage
+  make rebuilt from synthesis, not from a clean `make signoff` in a fresh
+  clone (`runs/signoff_R18.rst`).
 - Trial A2c, the hash unit's control registers on leaf gates
   (`runs/power.rst`, `runs/trial_a2c.patch`), is checked in simulation and
   synthesis only and is in no release.
 - The engine's logic outside its round adders still maps differently with
   edits elsewhere, within 0.04 ns of depth (`runs/synth_order.rst`).
 - Two mutants survive and cannot be seen at the ports (`doc/testbench.rst`).
+
+No ECO or metal-change script or patch is tied to an earlier layout: the
+ECO stage (`flow/eco.tcl`) is part of the flow and runs on every layout.
+The patches in `runs/` are RTL trials that are in no release and stay
+outside the build and CI. `runs/grade_150.patch` applies at `7bb8771`,
+`runs/grade_150_seq.patch` at `c14c1e6`, `runs/grade_150_pe.patch` and
+`runs/grade_150_trng.patch` at `c14c1e6` and at `a56ddcb`, and
+`runs/trial_a2c.patch` at `1abd834`.
 
 ## RTL freeze
 
@@ -132,6 +143,7 @@ its reason:
 | `6d2882c` | `rtl/dau_hash.sv` | 150 MHz grade: the V update's operands loaded a cycle ahead into gated registers | run M0: hash write-back 160 endpoints at -0.535 ns at placement |
 | `924342c` | `rtl/dau_add32.sv`, `rtl/dau_sha256.sv` | 150 MHz grade: round adder as a Sklansky tree of kept halves | run M0: SHA-256 round 16 endpoints at -0.582 ns at placement; depth 4.49 to 3.28 ns (`runs/synth_order.rst`) |
 | `ebde835` | `rtl/dau_mont.sv` | simulation assertion on the write data select (no array write due while `host_ready` is high); no logic change, the netlist is unchanged | the select of `1d807f1` is exact only under that ordering (`doc/specification.rst`, Montgomery array) |
+| `1a687ad` | `rtl/dau_apb_filter.sv`, `rtl/dau_domain.sv`, `rtl/dau_top.sv` | the APB filter fails a forwarded access only on a lock (the new `lock` input, from the `LOCK` header or the synchronized `CONTROL.LOCK`), no longer on the live permissions, so a new grant that narrows the domain of an access on `tapb_*` leaves the target's `PRDATA` and `PSLVERR` | the top-level smoke test, a read and a write held on `tapb_*` across a `SIGNATURE` that removes their permission with no lock, failed 3 of 73 checks (the debugger got `PSLVERR` 1 and `PRDATA` 0 where the target answered `PSLVERR` 0 and `PRDATA` `0xc35278cd`) |
 
 ## Building
 
@@ -163,8 +175,8 @@ that it changed (`runs/eco_stage.rst`); each names its inputs in its header.
 The flow runs on eight threads (`THREADS` in the Makefile); results repeat exactly at one thread count. `doc/` holds the specification, interface,
 integration notes, views, power figures, testbench, design review and release notes;
 `runs/` holds the run table (`runs/README.rst`), the run records and the
-pictures; `views/` holds the committed hand-off views of release 1.4, built
-from the sources of commit `254d6ec` by run R16 (release 1.3's are those of
-its build commit `c1c7459`, release 1.2's those of
-its build commit `589a3b1`, release 1.1's those of `d9dc36f`, release 1.0's
-those of `9310043`), which sign-off compares with each rebuild.
+pictures; `views/` holds the committed hand-off views of release 1.5, built
+from the sources of commit `33197b5` by run R18 (release 1.4's are those of
+its build commit `a56ddcb`, release 1.3's those of `c1c7459`, release 1.2's
+those of `589a3b1`, release 1.1's those of `d9dc36f`, release 1.0's those
+of `9310043`), which sign-off compares with each rebuild.
