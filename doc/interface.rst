@@ -361,7 +361,7 @@ status ``ERR_LOCKED``. For a ring lock, that header is offered within 130
 ``CONTROL.LOCK`` data byte. The long case is a lock while the challenge is
 hashed, because that hash runs to its end first. A ring lock captured in
 the last 7 ``core_clk`` cycles before the verification's own response
-would be offered reaches the sequencer after the verdict. The response
+would be offered can reach the sequencer after the verdict. The response
 then keeps the verification's status, and the lock clears the grant
 within the lock time below.
 
