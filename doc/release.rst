@@ -11,7 +11,7 @@ Release 1.5
 Release 1.5 of ``dau_top`` is release 1.4 with one RTL change and one fix
 to the ECO stage, at the same 150 MHz grade (``core_clk`` 6.66 ns) and with
 every other figure of the specification held. It is built from commit
-``767ae01`` and recorded by the commit that adds ``runs/signoff_R18.rst``.
+``767ae01`` and recorded by commit ``fdea14d``.
 The views' headers name ``33197b5``, the last commit that changed what
 they are built from.
 
@@ -35,8 +35,9 @@ Run R18 made the release figures: the ECO stage, ``make views`` and
 ``signoff run signoff/dau.toml --release`` beside it
 (``runs/signoff_R18.rst``). Its placement, tree and routed databases come
 from a rebuild of every stage from synthesis in the same checkout (run
-R18a). No clean ``make signoff`` from a fresh clone was run for this
-release.
+R18a). Run R19, ``make signoff`` in a fresh clone of ``767ae01``, ended in
+**SIGNOFF PASS** with every own check passing and repeated R18's
+databases, views and figures byte for byte.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~

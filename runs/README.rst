@@ -654,6 +654,15 @@ committed; later runs name a commit.
      - 0 (4)
      - -
      - -
+   * - R19 final
+     - ``767ae01`` (release 1.5), eight threads, clean clone
+     - ``make signoff`` (``runs/signoff_R18.rst``); databases and views byte-identical to R18's
+     - +0.109 (7)
+     - 0 (7)
+     - +0.036 (7)
+     - 0 (4)
+     - -
+     - -
    * - M1 final
      - as M1 global route, four threads
      - routed, ECO stage; sign-off's ``parasitics``, ``slack``, ``clocks``, ``electrical`` (``runs/grade_150.rst``)

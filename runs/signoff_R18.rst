@@ -113,6 +113,21 @@ tables of ``doc/power.rst`` (``scripts/power_classes.tcl`` and
 ``doc/integration_figures.rst`` and the pictures in ``runs/`` were made
 from this run's final database.
 
-Not run for this release: a clean ``make signoff`` from a fresh clone
-(``make model`` is its only step that R18 left out), and the flow of R18a
-was not compared with V18's databases, only with its views.
+Run R19 is ``make signoff`` in a fresh clone of ``767ae01`` with an empty
+build folder, on eight threads, with no change to its checkout (30
+December, 04:17 to 05:58). It ended with ``signoff: all checks passed``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dau: 30 passed; not applicable: lock, frozen, levels, record
+   PASS  drc          3 of 3 items passed, 2482 s
+   PASS idle_power_pct 2.80% of full load (limit 14%)
+   PASS hash_power_pct 33.55% of full load (limit 40%)
+   signoff: all checks passed
+
+Its routed and final databases (SHA-1 ``3a0e1e2a`` and ``ad1a9e80``), all
+nine views and the figures it wrote to the clone's ``runs/signoff.csv``
+are identical to R18's. The lock check is not applicable in a clone, which
+has no locked copy beside it; it passed in R18's runs. R18a's flow was
+compared with V18's views only, not with its databases, which it
+overwrote.

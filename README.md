@@ -17,7 +17,9 @@ and 137 MHz (7.30 ns) in release 1.3, and the register ring runs at
 (`runs/signoff_R18.rst`), `signoff run signoff/dau.toml --release` ended
 in **SIGNOFF PASS** with 32 checks passed, and `make signoff-checks`, with
 `signoff run signoff/dau.toml --record`, ended in **SIGNOFF PASS** with
-every own check passing. Setup is +0.109 ns at the slow corner and hold
+every own check passing; run R19, a clean `make signoff` of `767ae01` in
+a fresh clone, passed too and repeated R18's databases and views byte for
+byte. Setup is +0.109 ns at the slow corner and hold
 +0.036 ns at the fast corner; hashing power is 33.55% of full load (limit
 40%), idle 2.80%, and full load is 53.07 mW at 150 MHz. Release notes:
 `doc/release.rst`, which also gives the state of releases 1.3 and 1.4.
@@ -97,9 +99,6 @@ Open:
 - Release 1.5's hold margin is 6 ps over the grade's +0.03 ns on one scan
   link, which the ECO stage reads at +0.064 ns on the extraction of the
   routed design.
-- Release 1.5 was signed off from the working checkout, whose every stage
-  make rebuilt from synthesis, not from a clean `make signoff` in a fresh
-  clone (`runs/signoff_R18.rst`).
 - Trial A2c, the hash unit's control registers on leaf gates
   (`runs/power.rst`, `runs/trial_a2c.patch`), is checked in simulation and
   synthesis only and is in no release.
